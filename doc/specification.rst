@@ -1,0 +1,731 @@
+Dowitcher-CE specification
+==========================
+
+Dowitcher-CE tracks the downlink channels of up to four TD-SCDMA cells on one
+carrier. It is hardened in IHP SG13G2 as one macro clocked at 163.84 MHz, and
+the modem abuts three copies in a column, one per carrier of multi-carrier
+HSDPA. Each copy takes its own carrier from the interleaved chip stream,
+buffers one slot, seeds every cell's 16 channel taps from its midamble, and
+then refines the taps with one RLS engine per cell, backward through the first
+data field and forward through the second. It sends one tap record per cell
+and symbol north, merged with the records of the copy below.
+
+This document fixes the function, the arithmetic, the schedule, the floorplan
+and the clocking. The ports and registers are described in the interface
+guide (Dowitcher-CE interface). The reference model in ``model/`` follows
+this document bit for bit.
+
+Slot and schedule
+-----------------
+
+The core clock runs at 128 times the chip rate of 1.28 Mchip/s, so one chip
+lasts 128 cycles and one slot of 864 chips lasts 110,592 cycles (the slot
+time). Chips are numbered 0 to 863 within a slot.
+
+.. list-table:: Slot layout
+   :header-rows: 1
+
+   * - chips
+     - content
+   * - 0 to 351
+     - data field 1, symbols 0 to 21 (symbol s holds chips 16s to 16s+15)
+   * - 352 to 367
+     - midamble cyclic prefix (basic midamble elements 112 to 127)
+   * - 368 to 495
+     - basic midamble, elements 0 to 127
+   * - 496 to 847
+     - data field 2, symbols 0 to 21 (symbol s holds chips 496+16s to 511+16s)
+   * - 848 to 863
+     - guard period
+
+Every tracked cell is updated every second chip, so a field takes 176
+updates, eight per symbol. Each update has 256 cycles. One slot is tracked in
+the steps below, all cells in lockstep.
+
+.. list-table:: Processing budget of one slot
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - commit and midamble seeding of all cells
+     - 1,024 or less
+   * - field start: engine load, seed streams, regressor preload, two symbols detected with the seed taps (twice)
+     - 2 x 3,072 or less
+   * - 22 periods of 8 updates of 256 cycles, with a tap stream window of 128 cycles ahead of periods 1 to 21 (twice)
+     - 2 x 47,744
+   * - drain of the last records (twice)
+     - 2 x 512
+   * - total
+     - 103,680 (94% of the slot time)
+
+The remaining 6,912 cycles are margin. Every pipeline stage that is added to
+the update loop costs 352 cycles a slot, so the update loop is held to 256
+cycles.
+
+The largest number of core cycles that any slot takes, from its page
+hand-over to the last beat of its last own record at the north port, is the
+throughput figure ``slot_cycles``. The specification's limit is 110,592.
+
+Processing order
+~~~~~~~~~~~~~~~~
+
+Field 1 is tracked backward and field 2 forward. The processing index q of a
+symbol counts the symbols of a field in the order they are updated: in field
+1, q = 21 - s; in field 2, q = s.
+
+The update of a field with index u (0 to 175) uses the regressor of 16
+reference chips x(j) to x(j+15) and the received chip y(j+15):
+
+* field 1: j = 350 - 2u, so j runs from 350 down to 0. The update counts in
+  the symbol that holds chip j.
+* field 2: j = 481 + 2u, so j+15 runs from 496 up to 846. The update counts in
+  the symbol that holds chip j+15.
+
+Updates 8q to 8q+7 belong to the symbol with processing index q. The
+regressor of an update reaches only into its own symbol, the symbol processed
+before it, and the midamble (chips 352 to 495). The midamble chips are known
+at the receiver, so the first update of either field needs no decision of an
+earlier symbol.
+
+Tap age
+~~~~~~~
+
+While the engines update the symbol with processing index q, the detector
+detects the symbol with index q+2, using the taps that the engines held after
+the last update of the symbol with index q-1 (for q = 0, the seed taps). The
+symbols with index 0 and 1 are detected with the seed taps before the first
+update of the field. Taps used for a decision are therefore never more than
+two symbols old, and the detector never stalls the engines.
+
+Arithmetic
+----------
+
+Every narrowing rounds half to even and saturates. The operators below are
+used throughout. All other sums and products are exact, in accumulators wide
+enough that they never overflow, so the order of summation is free.
+
+* ``rne(v, s)`` for an integer v and a shift s: v times 2^s when s >= 0;
+  otherwise v divided by 2^-s, rounded to the nearest integer, with ties to
+  the even integer.
+* ``sat(v, N)`` clamps v to the signed range of N bits, -2^(N-1) to
+  2^(N-1)-1. ``usat(v, N)`` clamps to 0 to 2^N-1.
+* A complex value has integer I and Q parts. ``rne`` and ``sat`` act on each
+  part alone. conj(a) negates Q.
+* ``bitlen(m)`` is the number of bits of the non-negative integer m
+  (bitlen(0) = 0).
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - received chip y
+     - 12-bit signed I and Q, integer sample units
+   * - reference chip x
+     - 12-bit signed I and Q, reference units
+   * - tap h
+     - 16-bit signed I and Q, 12 fractional bits (y is predicted as the sum of x times h over 2^12)
+   * - error e
+     - 16-bit signed I and Q, 4 fractional bits of sample units
+   * - gain G
+     - 8-bit unsigned, per code
+   * - P mantissa Pm
+     - 16-bit signed I and Q, with one shared exponent eP (8-bit signed); P = Pm x 2^eP
+   * - forgetting exponent n
+     - 4 to 10; the inverse forgetting factor is 1 + 2^-n
+
+A received chip is taken from its 16-bit port field as sat(v, 12).
+
+Codes
+~~~~~
+
+Each cell has a basic midamble code of 128 bits b(0) to b(127) and a
+scrambling code of 16 bits v(0) to v(15), written by the host.
+
+* Midamble element i is m(i) = (1 - 2 b(i)) x j^i (complex: +1, +j, -1, -j).
+* Scrambling chip i is sc(i) = (1 - 2 v(i)) x j^i.
+* OVSF code k (0 to 15) of spreading factor 16 has chip i equal to
+  (-1)^popcount(i AND rev4(k)), where rev4 reverses the four bits of k.
+  Code 0 is all ones and code 1 is (1, -1, 1, -1, ...) in the order of the
+  code tree C(16,k).
+* Midamble chip c of the slot (352 <= c <= 495) is m((c - 368) mod 128).
+
+Midamble estimation (seed taps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each enabled cell and k = 0 to 15:
+
+  acc(k) = sum over i = 0..127 of y(368 + i) x conj(m((i - k) mod 128))
+
+  seed(k) = sat(rne(acc(k), -3), 16)
+
+The reference chips of the midamble are 256 x m(i) in reference units. With
+taps of 12 fractional bits this makes the seed the channel seen by those
+chips: 128 x 2^12 / 256 / 2^3 = 1.
+
+Detection
+~~~~~~~~~
+
+A symbol of a cell with first chip c0 and taps h(0) to h(15) is detected as
+follows, for every active code k of the cell (code mask bit k set):
+
+1. Window w(t) = y(c0 + t) for t = 0 to 30, with y(c) = 0 for c >= 864.
+2. Matched filter, i = 0 to 15: mf(i) = sum over k' = 0..15 of conj(h(k')) x w(i + k').
+3. mfn(i) = sat(rne(mf(i), -12), 20).
+4. Despread: z(k) = sum over i = 0..15 of ovsf(k, i) x conj(sc(i)) x mfn(i).
+5. Tap energy: E = sum over k' of hI(k')^2 + hQ(k')^2; A = usat(rne(E, -15), 24).
+6. 16QAM threshold of code k: T(k) = rne(A x G(k), -7).
+7. Each of zI(k) and zQ(k) is sliced alone. The sign is + for a value >= 0
+   and - otherwise. QPSK codes give magnitude 1. 16QAM codes give magnitude 3
+   where the absolute value is >= T(k), else 1.
+
+The decision d(k) has I and Q parts in {-3, -1, 1, 3}. A code outside the mask
+has d(k) = 0. Detection of one cell uses only that cell's taps.
+
+Remodulation
+~~~~~~~~~~~~
+
+Reference chip c of a cell:
+
+* 352 <= c <= 495 (midamble): x(c) = 256 x m((c - 368) mod 128).
+* A data chip in symbol s at position i (0 to 15) within the symbol:
+  x_full = sum over codes k of G(k) x d(k) x ovsf(k, i) x sc(i), using the
+  decisions of that symbol, and x(c) = sat(rne(x_full, -3), 12).
+
+RLS update
+~~~~~~~~~~
+
+Each engine holds P as the 136 words of the upper triangle, Pm(a, b) with
+a <= b, and the exponent eP. Word Pm(b, a) for a < b is conj(Pm(a, b)). The
+diagonal words have Q = 0. The engine also keeps, from its previous update,
+the gain vector kv(0..15) and the normalized product ps(0..15) (both 16-bit
+complex), a flag ``prev`` that says they are valid, the normalization step ns
+(-1, 0 or 1) and the flag ``hold`` (skip the inverse forgetting factor).
+
+The regressor of an update is R(m) = x(j + 15 - m) for m = 0 to 15, and
+y = y(j + 15). Constants:
+
+* EP0 = -9. At a field start, Pm(a, a) = 8192, all other words 0, eP = EP0,
+  prev = 0, ns = 0, hold = 0, and the taps are set to the seed.
+* Lm(n) = round(2^16 x 2^n / (2^n + 1)): 61681, 63550, 64528, 65028, 65281,
+  65408 and 65472 for n = 4 to 10. This is the forgetting factor in units of
+  2^-16.
+
+One update, for every enabled engine:
+
+1. **Pass.** For every word (a, b), a <= b:
+
+   * t = Pm(a, b)
+   * if prev: t = t - rne(kv(a) x conj(ps(b)), -14)
+   * if not hold: t = t + rne(t, -n)
+   * t = rne(t, -ns)
+   * if a = b: tQ = 0
+   * Pm(a, b) = sat(t, 16), written back
+   * product: p(a) += Pm(a, b) x conj(R(b)); and if a < b,
+     p(b) += conj(Pm(a, b)) x conj(R(a)). The product p starts at 0 and is
+     exact.
+
+   eP becomes eP + ns. Over the new words, mx is the largest absolute value
+   of any I or Q part and md the largest diagonal value. The next update
+   uses ns = 1 if mx >= 2^14, ns = -1 if mx < 2^13, else 0 (and 0 where eP
+   would leave -128 to 127), and hold = 1 if md x 2^(eP - EP0) > 2^13, else
+   0 (compared exactly).
+
+2. **Normalize.** sp = max(0, bitlen(M) - 15), where M is the largest absolute
+   value of any I or Q part of p. ps(a) = sat(rne(p(a), -sp), 16).
+
+3. **Quadratic form.** Qs = sum over a of (R(a)I x ps(a)I - R(a)Q x ps(a)Q),
+   exact; Qc = max(Qs, 0). The engine's share of the denominator is
+   gp = usat(rne(Qc, clamp(sp + eP - 6)), 48), in units of 2^-16.
+
+4. **Denominators.** The engine's own denominator is
+   Go = usat(Lm(n) + gp, 48). The joint denominator is
+   Gj = usat(Lm(n) + sum of gp over the enabled engines, 48).
+
+5. **Reciprocal** of G (Go or Gj, each alone): b = bitlen(G) - 1;
+   M = rne(G, 15 - b); if M = 2^16 then M = 2^15 and b = b + 1;
+   r0 = RT(bits 14 to 7 of M), from the reciprocal table;
+   u = rne(2^32 - M x r0, -15); r = min(65535, rne(r0 x u, -16)).
+   Then 1/G is about r x 2^(-16-b). The results are (ro, bo) for Go and
+   (rj, bj) for Gj.
+
+6. **Gain for P.** kv(a) = sat(rne(ps(a) x ro, clamp(2 sp + eP - 8 - bo)), 16).
+
+7. **Error.** Each engine predicts pr = sum over m of R(m) x h(m), exact. The
+   joint error is e = sat(rne(y x 2^12 - sum of pr over the enabled engines,
+   -8), 16).
+
+8. **Taps.** wv(a) = sat(rne(ps(a) x rj, -16), 16), then
+   h(a) = sat(h(a) + rne(wv(a) x e, clamp(sp + eP + 13 - bj)), 16).
+
+9. prev = 1; kv, ps, ns and hold are kept for the next update.
+
+clamp(s) limits a shift to -48 to 15. eP in steps 3, 6 and 8 is the exponent
+after the pass. Steps 1 to 3 use the taps from before this update, and step 7
+uses the taps from before step 8.
+
+The taps are updated with one joint denominator so that the engines share the
+correction of the common error. Each engine forms its gain for P from its own
+denominator, so that P keeps following the engine's own regressor.
+
+Reciprocal table
+~~~~~~~~~~~~~~~~
+
+RT(t) = round(2^25 / (512 + 2t + 1)) for t = 0 to 255, from 65408 down to
+32800. The table is generated by ``model/gen_recip_table.tcl`` into
+``model/recip_table.svh``, which the RTL and the model both include.
+
+Unit list
+---------
+
+Each unit is one module in one file. Wrappers hold every SRAM, clock gate and
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - chip_port
+     - Registers the south chip stream, passes it to the north port register one cycle later, and hands this copy's carrier to the slot buffer.
+   * - slot_buffer
+     - Two pages of 432 words in four 256x48 single-port SRAMs, page 0 in SRAMs 0 and 1, page 1 in SRAMs 2 and 3. Word a of a page holds chips 2a (bits 23:0) and 2a+1 (bits 47:24), each as I (11:0) and Q (23:12); words 0 to 255 lie in the page's first SRAM, 256 to 431 in its second. It keeps the fill state and the valid flags.
+   * - slot_sequencer
+     - Page hand-over, commit, seeding, field direction and the symbol and update schedule. It reads the tracked page and feeds the estimator, the detector and the engines.
+   * - midamble_estimator
+     - Correlates the received basic midamble with each enabled cell's code and writes 16 seed taps to each engine.
+   * - detector
+     - Matched-filters and despreads each active code of each enabled cell, one cell at a time, and slices QPSK or 16QAM.
+   * - remodulator
+     - Keeps the decisions of four symbols per cell and rebuilds each cell's reference chips, with the midamble chips where a regressor reaches into chips 352 to 495.
+   * - rls_engine
+     - One per tracked cell, with its own 256x32 two-port SRAM. Holds P, the taps, the tap copy taken at each symbol end, and the seed.
+   * - error_combiner
+     - Sums the predictions and denominator shares of all enabled engines, and returns the joint error and the joint denominator.
+   * - config_registers
+     - Staged and committed copies of the ring registers in the core domain, and the carrier select.
+   * - ring_port
+     - The only logic in the ring clock domain. Registers the ring, forwards it north, and holds each frame addressed to this copy for the core.
+   * - record_merge
+     - Formats tap records, holds them in a FIFO of 64 beats, and merges them with the records of the copy below at record boundaries.
+
+Engine memory
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 135
+     - P, upper triangle, one word per Pm(a, b): I in bits 15:0, Q in 31:16
+   * - 136
+     - eP in bits 7:0
+   * - 144 to 159
+     - taps h(0) to h(15): I in bits 15:0, Q in 31:16
+   * - 160 to 175
+     - tap copy, taken after the last update of each symbol
+   * - 176 to 191
+     - seed taps
+
+Port A reads and port B writes. A word is never read and written in the same
+cycle. In one update port A carries at most 190 reads and port B at most 170
+writes.
+
+Schedule of one slot
+--------------------
+
+At a page hand-over the sequencer commits the staged configuration (where a
+commit is pending) and then, for each enabled cell in turn, streams the
+received chips 368 to 495 to the estimator, which writes the 16 seed taps to
+that cell's engine.
+
+Each field then runs the steps below.
+
+1. Field start. Every enabled engine loads P, eP and the taps, and streams its
+   seed on the tap bus, which the detector stores. The remodulator supplies
+   the 14 midamble chips that the first regressor needs (field 1: chips 352
+   to 365; field 2: chips 481 to 494), in pairs, and the engines shift them
+   in. The detector detects the symbols with processing index 0 and 1.
+2. Period q = 0 to 21. Ahead of the period (q >= 1) a stream window of 128
+   cycles lets every enabled engine stream its tap copy on the tap bus, one
+   engine after the other. The detector stores these taps, and the record merge formats
+   them into the record of the symbol with index q-1. The detector then
+   detects the symbol with index q+2 (for q <= 19). The eight updates of the
+   symbol with index q follow, one every 256 cycles. Each update shifts in
+   two new reference chips per cell (field 1: x(j) and x(j+1); field 2:
+   x(j+14) and x(j+15)), reads y(j+15), and computes as above. The last
+   update of the period also writes the tap copy.
+3. Drain. Every enabled engine streams its tap copy, which becomes the record
+   of the symbol with index 21.
+
+Field 2 starts from the same seed as field 1.
+
+Pages and configuration
+-----------------------
+
+A page fills with the chips of the selected carrier from a slot-start marker
+(``s_chip_tuser`` high on a chip of that carrier). The marker's chip is chip
+0. The page is valid when exactly 864 chips have been written since its own
+marker, when the next marker arrives. At that marker:
+
+* If the page is valid and tracking is idle, the page is handed to tracking,
+  the staged configuration is committed where a commit is pending, and the
+  other page starts to fill with the marker's chip.
+* Otherwise the page is dropped and counted, and the same page starts to fill
+  again. A page under tracking is never written.
+
+Chips after the 864th and before the next marker make the page invalid.
+Chips that arrive before the first marker after a reset or a carrier change
+are discarded. A reset clears both valid flags. A carrier change takes effect
+at once: it discards the page being filled, and filling starts again at the
+next marker of the new carrier. A page discarded this way is not counted.
+
+The host writes the staged registers, then the commit register. At a page
+hand-over the staged copy is committed only if the commit register was
+written after the last write to a staged register and after the previous
+commit. A write to a staged register after the commit register cancels the
+pending commit until the commit register is written again. The carrier
+select is not staged and does not affect a pending commit.
+
+Records
+-------
+
+Each enabled cell gives one record per symbol, 44 a slot, in processing order:
+field 1 symbols 21 down to 0, then field 2 symbols 0 to 21, and within a
+symbol in cell order. A record is nine beats. The record carries the taps
+after the last update of its symbol.
+
+.. list-table:: Record header, beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - cell
+   * - 2
+     - field (0 for field 1, 1 for field 2)
+   * - 7:3
+     - symbol s (0 to 21)
+   * - 15:8
+     - slot sequence: number of pages handed to tracking since reset, modulo 256, counting this one from 1
+   * - 17:16
+     - carrier select at the page hand-over
+   * - 23:18
+     - 0
+   * - 31:24
+     - own records dropped since the previous own record was sent, saturating at 255
+   * - 39:32
+     - pages dropped since the previous own record was sent, saturating at 255
+   * - 63:40
+     - 0
+
+Beats 1 to 8: beat b holds tap 2(b-1) in bits 31:0 and tap 2(b-1)+1 in bits
+63:32, each with I in the low 16 bits and Q in the high 16 bits. Beat 8 has
+``tlast``.
+
+The record merge writes an own record into its 64-beat FIFO only if all nine
+beats fit when its header is formed; otherwise the record is dropped whole
+and counted. Records of the copy below are never dropped. At each record
+boundary the output takes the next record from the copy below or from the
+FIFO, alternating where both are waiting. The beats of a record leave
+together, without a record of the other source between them.
+
+Ring
+----
+
+The ring carries frames of three bytes on ``ring_in_data`` while
+``ring_in_frame`` is high: the hop count, the register address and the data.
+Bytes are counted from the rising edge of the frame signal, so frames can
+follow each other with the frame signal held high. A frame cut short by the
+frame signal falling is discarded.
+
+A copy forwards every byte one ``clk_ring`` cycle after its input register,
+with the hop count (the first byte of each frame) decremented by 1, modulo
+256. It takes a frame whose hop count is 0. The copy next to the host has
+position 0.
+
+``ring_port`` holds the address and data of the last frame taken and toggles
+a flag. ``config_registers`` passes the flag through a three-stage
+synchronizer and performs the write when the synchronized flag differs from
+its previous value, within five core cycles of the toggle. The holding
+registers change at most once every three ring cycles, so they are stable
+while the core reads them.
+
+Registers
+~~~~~~~~~
+
+Writes to unused addresses, and to cells at or beyond ``CELLS``, are ignored.
+There is no read access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - reset
+   * - 48c + 0
+     - cell c enable, bit 0 (staged)
+     - 0
+   * - 48c + 1 to 48c + 16
+     - cell c midamble code, byte i holds b(8i) in bit 0 to b(8i+7) in bit 7 (staged)
+     - 0
+   * - 48c + 17, 48c + 18
+     - cell c scrambling code v(0..7), v(8..15) (staged)
+     - 0
+   * - 48c + 19, 48c + 20
+     - cell c code mask, codes 0 to 7, 8 to 15 (staged)
+     - 0
+   * - 48c + 21, 48c + 22
+     - cell c modulation, bit k set for 16QAM on code k, codes 0 to 7, 8 to 15 (staged)
+     - 0
+   * - 48c + 24 to 48c + 39
+     - cell c gain G(k) of code k = address - 48c - 24 (staged)
+     - 0
+   * - 192
+     - forgetting exponent n, bits 3:0, values below 4 read as 4 and above 10 as 10 (staged)
+     - 4
+   * - 193
+     - carrier select, bits 1:0, takes effect at once (3 selects no carrier)
+     - 0
+   * - 194
+     - commit, any data
+     - none
+
+Resets
+------
+
+Each clock domain has an active-low asynchronous reset with synchronized
+release, ``rst_core_n`` for ``clk_core`` and ``rst_ring_n`` for
+``clk_ring``. A reset must be held low for at least 200 ns (five
+``clk_ring`` cycles, 33 ``clk_core`` cycles). Its synchronizer has two
+stages, so the domain leaves reset at the second rising edge of its clock
+after the reset input rises, and a transfer at the third edge is the first
+one accepted. In test mode the synchronizers are bypassed.
+
+The core reset alone clears the slot buffer's fill state and valid flags,
+stops tracking, empties the record FIFO and the output buffer, clears the
+counters and returns every register of ``config_registers`` to its reset
+value. While it lasts, ``m_chip_tvalid``, ``m_rec_tvalid`` and
+``s_rec_tready`` are low, chips are ignored, and ring frames addressed to
+this copy are discarded (the ring port sees the core reset through a
+synchronizer). The ring keeps forwarding. After the core reset no frame
+taken before or during it is performed.
+
+The ring reset alone clears the ring port: ``ring_out_frame`` is low while it
+lasts and the frame in progress is lost. It causes no register write. The
+core domain sees the ring reset through a two-stage synchronizer, and copies
+the synchronized flag into its previous value, without a write, while the
+ring reset or the core reset lasts and for five core cycles after either
+ends. The flag's synchronizer has one stage more than the reset's, so the
+flag never changes before the core sees the ring reset.
+
+Floorplan
+---------
+
+The die is a rectangle with a width to height ratio of 3:2 and long edges
+south and north. The core is sized for 62% utilization. Engines 0 and 1 lie in
+the west column (engine 0 south), engines 2 and 3 in the east column (engine
+2 south), with each engine's SRAM at a corner of the die, flush with the west
+or east edge and with the south or north edge, and its pins facing the
+horizontal midline. The four slot buffer SRAMs are stacked in the center
+column, the pins of each pair facing a shared channel, with a channel of
+about 130 um on each side for the chained buses. The chip port and the ring
+port lie in the south part of the center column and the record merge in the
+north part. A keep-out of 200 by 150 um, with no cells and no Metal1 to
+Metal4, lies off center in the east half, inside engine 2's region.
+
+South and north pins lie in the center section between the corner SRAMs,
+every north pin at the x and on the layer of its south pin. The west edge
+holds the clocks, resets, ``test_mode`` and ``scan_en``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty (hold, setup)
+   * - clk_core
+     - 6.1035 ns
+     - 40 ns
+     - 50 ps, 180 ps
+   * - clk_ring
+     - 40 ns, asynchronous to clk_core
+     - 40 ns
+     - 1 ns, 1 ns
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode``
+is 1 and ``scan_en`` is free. Crossings between the clocks are bounded by a
+maximum delay and have no hold check.
+
+The clock enters at the middle of the west edge and its trunk runs east along
+the midline. The insertion delay limit of 2.7 ns at the slow corner is spent
+as about 1.3 ns of trunk, 1.0 ns of leaf tree and 0.3 ns of clock gate. Skew
+is at most 0.6 ns over registers.
+
+At the slow corner an SRAM's read data arrives 5.35 ns after its clock (5.62
+ns with the late derate), and its inputs need up to 1.13 ns of hold. The SRAM
+clock pins therefore hang on a branch of their own, 0.6 to 0.9 ns ahead of
+the mean register clock at the slow corner. The read path then has about 1.1
+ns to spare against 6.1035 ns less 0.18 ns of uncertainty, and most hold
+buffers on the SRAM inputs are avoided. The offset is designed, so skew is
+judged over registers and not over SRAM clock pins. Read data is captured in
+a register beside the pins with no logic in between.
+
+Test
+----
+
+Full scan with 16 chains, each in one clock domain. Chains 0 to 14 hold the
+``clk_core`` registers, balanced within 5%, and chain 15 holds the
+``clk_ring`` registers. Chain k enters at ``scan_in[k]`` on the south edge and
+leaves at ``scan_out[k]`` on the north edge. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable driven by
+``scan_en`` or ``test_mode``.
+
+Unit interfaces
+---------------
+
+All units run on ``clk_core`` and the synchronized core reset ``rst_n``,
+except ``ring_port``. A pulse is high for one cycle. Complex values are packed
+with I in the low half and Q in the high half. ``CELLS`` is the top-level
+parameter, and arrays indexed by cell have ``CELLS`` entries.
+``clock_gate_test`` is ``scan_en | test_mode`` and drives the test enable of
+every clock gate.
+
+Chip path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - own_valid, own_first, own_chip[23:0]
+     - chip_port, slot_buffer
+     - a chip of the selected carrier, its marker bit, I in 11:0 and Q in 23:12 (saturated to 12 bits)
+   * - carrier_select[1:0], carrier_changed
+     - config_registers, chip_port and slot_buffer and record_merge
+     - the select, and a pulse when a write changes it
+   * - tracking_busy
+     - slot_sequencer, slot_buffer
+     - high from a hand-over until tracking of the page ends
+   * - handover, page_dropped
+     - slot_buffer, slot_sequencer and record_merge
+     - pulses at a marker: the filled page goes to tracking, or it is dropped and counted
+   * - rd_en, rd_addr[8:0]
+     - slot_sequencer, slot_buffer
+     - read of word rd_addr of the page under tracking
+   * - rd_data[47:0]
+     - slot_buffer, slot_sequencer
+     - the word, valid exactly two cycles after rd_en
+
+Configuration
+~~~~~~~~~~~~~
+
+``config_registers`` gives the committed values to every unit:
+``cell_enable[CELLS]``, ``midamble_code[CELLS][127:0]``,
+``scrambling_code[CELLS][15:0]``, ``code_mask[CELLS][15:0]``,
+``modulation[CELLS][15:0]``, ``gain[CELLS][16][7:0]`` (flattened as
+``[CELLS][127:0]``, code k in bits 8k+7:8k) and ``forget_exp[3:0]`` (4 to 10).
+``slot_sequencer`` pulses ``commit_request`` at each hand-over, before any
+unit reads the configuration, and ``config_registers`` commits in the next
+cycle where a commit is pending.
+
+From ``ring_port``, in the ring domain: ``ring_flag``, ``ring_addr[7:0]``,
+``ring_data[7:0]`` and ``ring_active`` (high while the ring domain is out of
+reset). To ``ring_port``: ``core_active`` (high while the core domain is out
+of reset), which ``ring_port`` synchronizes.
+
+Seeding
+~~~~~~~
+
+``slot_sequencer`` pulses ``est_start`` with ``est_cell[1:0]``, then sends the
+chips y(368) to y(495) in order with ``est_valid`` and ``est_chip[23:0]``, one
+a cycle or slower. ``midamble_estimator`` writes the 16 seeds with
+``seed_we``, ``seed_cell[1:0]``, ``seed_index[3:0]`` and ``seed_data[31:0]``,
+then pulses ``est_done``.
+
+Detection
+~~~~~~~~~
+
+``slot_sequencer`` loads the window with ``win_valid``, ``win_index[4:0]`` and
+``win_chip[23:0]`` (t = 0 to 31, y = 0 beyond chip 863), then pulses
+``det_start`` with ``det_slot[1:0]`` (the processing index modulo 4).
+``detector`` detects every enabled cell with the taps it holds and writes
+each cell's decisions with ``dec_we``, ``dec_cell[1:0]``, ``dec_slot[1:0]``
+and ``dec_data[95:0]`` (code k in bits 6k+5:6k, I in the low three bits and Q
+in the high three, each a signed value -3, -1, 0, 1 or 3), then pulses
+``det_done``. It finishes within 2,048 cycles for four cells. The detector
+stores every tap that appears on the tap bus.
+
+Tap bus
+~~~~~~~
+
+Engine c drives ``tap_valid[c]``, ``tap_index[c][3:0]`` and
+``tap_data[c][31:0]`` when it streams. The top combines them into
+``bus_valid``, ``bus_cell[1:0]``, ``bus_index[3:0]`` and ``bus_data[31:0]``;
+only one engine streams at a time. ``slot_sequencer`` gives the meaning with
+``bus_record`` (1 for a tap copy that forms a record, 0 for a seed),
+``bus_field`` and ``bus_symbol[4:0]``, held while the stream lasts, and
+``slot_seq[7:0]`` and ``slot_carrier[1:0]`` for the header. The taps of one
+stream come in index order, 0 to 15.
+
+Remodulation
+~~~~~~~~~~~~
+
+``slot_sequencer`` pulses ``rm_req`` with ``rm_chip[9:0]`` (chip c of the pair
+c and c+1). Within 64 cycles ``remodulator`` pulses ``rm_valid`` with
+``rm_x0[CELLS][23:0]`` = x(c) and ``rm_x1[CELLS][23:0]`` = x(c+1), and each
+engine latches its pair as the pending pair. The decisions of chip c come
+from slot q mod 4 of that cell, where q is the processing index of the
+symbol that holds c.
+
+Engines
+~~~~~~~
+
+``slot_sequencer`` drives every engine with the same commands, each a pulse
+that the engine carries out within 256 cycles. It never sends a command
+while ``eng_busy`` is high, except that ``eng_update`` comes exactly every
+256 cycles within a period, and an engine that is still busy then is a
+design error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - action
+   * - eng_field_start
+     - clear the regressor, set P, eP and the flags as at a field start, copy the seed to the taps
+   * - eng_preload
+     - shift the pending pair into the regressor
+   * - eng_update (with eng_y[23:0], eng_dir, eng_copy)
+     - shift the pending pair in, then carry out one update with y; with eng_copy, also write the tap copy. eng_dir is 0 in field 1 and 1 in field 2
+   * - eng_stream (with eng_stream_cell[1:0], eng_stream_seed)
+     - the addressed engine streams its seed or its tap copy on the tap bus
+
+The shift of field 2 moves R(m) to R(m+2) and sets R(1) = x(c), R(0) = x(c+1).
+The shift of field 1 moves R(m+2) to R(m) and sets R(14) = x(c+1), R(15) =
+x(c). A disabled engine ignores every command and drives zeros.
+
+Each engine sends ``pr_valid`` with ``pr[71:0]`` (its prediction, 36-bit I
+and Q) and later ``gp_valid`` with ``gp[47:0]``. ``error_combiner`` answers
+exactly two cycles after the valid of any enabled engine with ``e_valid`` and
+``e[31:0]``, and with ``gj_valid`` and ``gj[47:0]``. It sums the values of the
+enabled engines only. It takes y from ``eng_y``.
+
+Records
+~~~~~~~
+
+``record_merge`` builds a record from each stream with ``bus_record`` set,
+counts ``page_dropped``, and drives the record ports. ``m_rec_tready`` reaches
+the load enable of its two-entry output buffer through one gate, and
+``s_rec_tready`` is a register, lowered while fewer than two entries of its
+input buffer are free.
