@@ -1,5 +1,7 @@
 // Single-port SRAM model, 256 x 48
 
+// Leave the delay and BIST pins unmodelled because the design ties them off
+/* verilator lint_off UNUSEDSIGNAL */
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -19,6 +21,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     input  logic [47:0] A_BIST_DIN,
     input  logic [47:0] A_BIST_BM
 );
+/* verilator lint_on UNUSEDSIGNAL */
 
     logic [47:0] memory [256];
     logic [47:0] merged;

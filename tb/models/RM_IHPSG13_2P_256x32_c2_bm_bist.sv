@@ -1,5 +1,8 @@
 // Dual-port SRAM model, 256 x 32
 
+// Leave the delay and BIST pins unmodelled because the design ties them off,
+// and clock both ports from A_CLK because the design gives them one clock
+/* verilator lint_off UNUSEDSIGNAL */
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -36,6 +39,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     input  logic [31:0] B_BIST_DIN,
     input  logic [31:0] B_BIST_BM
 );
+/* verilator lint_on UNUSEDSIGNAL */
 
     logic [31:0] memory [256];
     logic [31:0] merged_a;
@@ -44,11 +48,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     assign merged_a = (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
     assign merged_b = (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
 
-    // Serve both ports in one process, port B writes last
-    //
-    // The model assumes both ports share one clock, which is how the
-    // design uses the macro. A write on both ports to one address in the
-    // same cycle leaves port B's data.
+    // Serve both ports, port B written last
     always_ff @(posedge A_CLK) begin
         if (A_MEN && A_WEN) begin
             memory[A_ADDR] <= merged_a;
