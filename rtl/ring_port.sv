@@ -1,0 +1,108 @@
+// Register ring port
+
+module ring_port (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic [7:0] ring_in_data,
+    input  logic       ring_in_frame,
+    output logic [7:0] ring_out_data,
+    output logic       ring_out_frame,
+    input  logic       core_active,
+    output logic       ring_flag,
+    output logic [7:0] ring_addr,
+    output logic [7:0] ring_data,
+    output logic       ring_active
+);
+
+    logic [7:0] in_data;
+    logic       in_frame;
+    logic       core_active_sync;
+    logic [1:0] next_byte;
+    logic [1:0] byte_index;
+    logic       frame_taken;
+    logic [7:0] frame_addr;
+
+    // Input registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_data  <= '0;
+            in_frame <= 1'b0;
+        end else begin
+            in_data  <= ring_in_data;
+            in_frame <= ring_in_frame;
+        end
+    end
+
+    // Count bytes from the rising frame edge
+    assign byte_index = (in_frame && !ring_out_frame) ? 2'd0 : next_byte;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_byte <= 2'd0;
+        end else if (in_frame) begin
+            next_byte <= (byte_index == 2'd2) ? 2'd0 : byte_index + 2'd1;
+        end
+    end
+
+    // Forward with the hop count decremented
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_out_data  <= '0;
+            ring_out_frame <= 1'b0;
+        end else begin
+            ring_out_frame <= in_frame;
+            if (in_frame && byte_index == 2'd0) begin
+                ring_out_data <= in_data - 8'd1;
+            end else begin
+                ring_out_data <= in_data;
+            end
+        end
+    end
+
+    // Core reset crossing
+    synchronizer #(
+        .STAGES (2)
+    ) u_core_active_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (core_active),
+        .q     (core_active_sync)
+    );
+
+    // Take frames with hop count 0
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_taken <= 1'b0;
+            frame_addr  <= '0;
+        end else if (in_frame) begin
+            if (byte_index == 2'd0) begin
+                frame_taken <= in_data == 8'd0;
+            end
+            if (byte_index == 2'd1) begin
+                frame_addr <= in_data;
+            end
+        end
+    end
+
+    // Hold the frame for the core and toggle the flag
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_flag <= 1'b0;
+            ring_addr <= '0;
+            ring_data <= '0;
+        end else if (in_frame && byte_index == 2'd2 && frame_taken && core_active_sync) begin
+            ring_flag <= !ring_flag;
+            ring_addr <= frame_addr;
+            ring_data <= in_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_active <= 1'b0;
+        end else begin
+            ring_active <= 1'b1;
+        end
+    end
+
+endmodule
