@@ -182,16 +182,18 @@ module tb_top;
         end
     endtask
 
+    // Inputs change on falling edges, so every simulator samples them alike
+
     // Ring frames: hop count, address, data
     task automatic ring_write(input int address, input int data);
-        @(posedge clk_ring);
+        @(negedge clk_ring);
         ring_in_frame <= 1'b1;
         ring_in_data  <= 8'd0;
-        @(posedge clk_ring);
+        @(negedge clk_ring);
         ring_in_data <= 8'(address);
-        @(posedge clk_ring);
+        @(negedge clk_ring);
         ring_in_data <= 8'(data);
-        @(posedge clk_ring);
+        @(negedge clk_ring);
         ring_in_frame <= 1'b0;
         ring_in_data  <= 8'd0;
     endtask
@@ -222,7 +224,7 @@ module tb_top;
         int spacing;
         for (int carrier = 0; carrier < CARRIERS; carrier++) begin
             spacing = (carrier == CARRIERS - 1) ? chip_gap - (CARRIERS - 1) * (chip_gap / CARRIERS) : chip_gap / CARRIERS;
-            @(posedge clk_core);
+            @(negedge clk_core);
             s_chip_tvalid <= 1'b1;
             s_chip_tid    <= 2'(carrier);
             s_chip_tuser  <= (chip == 0);
@@ -231,10 +233,10 @@ module tb_top;
             end else begin
                 s_chip_tdata <= {16'(signed_draw(700)), 16'(signed_draw(700))};
             end
-            @(posedge clk_core);
+            @(negedge clk_core);
             s_chip_tvalid <= 1'b0;
             s_chip_tuser  <= 1'b0;
-            repeat (spacing - 2) @(posedge clk_core);
+            repeat (spacing - 2) @(negedge clk_core);
         end
     endtask
 
@@ -263,7 +265,7 @@ module tb_top;
     end
 
     // Ready toggles at random to exercise the output buffer
-    always @(posedge clk_core) begin
+    always @(negedge clk_core) begin
         m_rec_tready <= draw_ready();
     end
 
@@ -397,7 +399,7 @@ module tb_top;
         $display("model: records of %0d slots computed", SLOTS);
 
         // Reset both domains, longer than the specification's minimum
-        repeat (40) @(posedge clk_core);
+        repeat (40) @(negedge clk_core);
         rst_core_n = 1'b1;
         rst_ring_n = 1'b1;
         repeat (10) @(posedge clk_core);
