@@ -1,0 +1,25 @@
+# Tool command lines
+
+# Threads and cores
+# Both tools give the same result at any thread count; the pinning keeps run times comparable.
+THREADS ?= 8
+CORES ?= 0-7
+
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+
+# Synthesis
+SYNTH_COMMAND = env DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD)/synth KIT_REF=$(KIT_REF) KIT_PLATFORM=$(KIT_PLATFORM) MACROS="$(MACROS)" \
+    THREADS=$(THREADS) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FLOW_SDC) \
+    taskset -c $(CORES) $(SYNTH_TOOL) --run-record $(BUILD)/synth/run.json tools/synth.tcl
+
+# Place and route, one stage a session
+PNR_COMMAND = env FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_SDC=$(FLOW_SDC) \
+    FLOW_THREADS=$(THREADS) taskset -c $(CORES) $(PNR_TOOL) -threads $(THREADS) -exit
+
+# Views, one corner a session
+VIEW_COMMAND = env FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc FLOW_THREADS=$(THREADS) \
+    taskset -c $(CORES) $(PNR_TOOL) -threads $(THREADS) -exit
+
+# Versions, for the run record
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
