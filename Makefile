@@ -1,0 +1,118 @@
+# Dowitcher block build
+
+TOP := dowitcher
+BUILD ?= build/flow
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+# A view of the kit: the flow platform's copy, which the sign-off reads too, else the kit's own
+kit_view = $(firstword $(wildcard $(KIT_PLATFORM)/$(1)/$(2)) $(KIT_REF)/$(if $(filter RM_IHPSG13_%,$(2)),sg13g2_sram,sg13g2_stdcell)/$(1)/$(2))
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+FLOW_SDC := constraints/layout.sdc
+SIGNOFF_CONFIG := signoff/dowitcher.toml
+
+include tools/tools.mk
+
+# GDS merge
+GDS_LEFS := $(call kit_view,lef,sg13g2_tech.lef) $(call kit_view,lef,sg13g2_stdcell.lef) \
+    $(foreach macro,$(MACROS),$(call kit_view,lef,$(macro).lef))
+GDS_CELLS := $(call kit_view,gds,sg13g2_stdcell.gds) $(foreach macro,$(MACROS),$(call kit_view,gds,$(macro).gds))
+GDS_COMMAND = klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd gds=$(BUILD)/final.gds \
+    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
+    -rd map=$(KIT_PLATFORM)/sg13g2.map
+
+# Sources
+RTL_LIST := $(wildcard rtl/files.f)
+RTL_FILES ?= $(if $(RTL_LIST),$(filter-out +incdir+%,$(shell cat $(RTL_LIST))),$(wildcard rtl/*.sv))
+RTL_INCLUDES ?= $(if $(RTL_LIST),$(patsubst +incdir+%,%,$(filter +incdir+%,$(shell cat $(RTL_LIST)))))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_LIBRARY := flow/lib.tcl flow/setup.tcl
+
+# Inputs of each stage, whose content decides whether it runs again
+SYNTH_INPUTS = $(RTL_FILES) $(RTL_LIST) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(BUILD)/synth/synth.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/pins.tcl \
+    flow/pdn.tcl flow/scan.tcl tools/tools.mk
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/regions.tcl
+CTS_INPUTS = $(BUILD)/placed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/cts.tcl flow/clock.tcl
+ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl
+ECO_INPUTS = $(BUILD)/route.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
+FINAL_INPUTS = $(BUILD)/eco.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
+VIEWS_INPUTS = $(BUILD)/final.odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
+    $(FLOW_LIBRARY) flow/views.tcl
+
+# Run a stage unless the hash of its command and inputs matches the one of its last good run
+# $(1) stage, $(2) inputs, $(3) command, $(4) output that must exist
+define run_stage
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs $(BUILD)/synth
+	@hash=$$( { echo '$(3)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ -f $(BUILD)/$(1).sha256 ] && [ "$$hash" = "$$(cat $(BUILD)/$(1).sha256)" ]; then \
+	    echo "$(1): inputs unchanged, kept"; \
+	else \
+	    rm -f $(BUILD)/$(1).sha256 $(BUILD)/reports/$(1).figures; \
+	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	    start=$$(date +%s); \
+	    if ( $(3) ) > $(BUILD)/logs/$(1).log 2>&1; then \
+	        echo "$$hash" > $(BUILD)/$(1).sha256; \
+	        echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        tail -25 $(BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; \
+	    fi; \
+	fi
+endef
+
+# Views of each corner come from a session of their own, so that no corner's delays reach another's model.
+VIEWS_COMMAND = for corner in slow typical fast; do env VIEW_CORNER=$$corner $(VIEW_COMMAND) flow/views.tcl || exit 1; done
+
+.PHONY: synth floorplan place cts route eco final views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_COMMAND),$(BUILD)/synth/synth.v)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_COMMAND) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),$(PNR_COMMAND) flow/place.tcl,$(BUILD)/placed.odb)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(PNR_COMMAND) flow/cts.tcl,$(BUILD)/cts.odb)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(PNR_COMMAND) flow/route.tcl,$(BUILD)/route.odb)
+
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),$(PNR_COMMAND) flow/eco.tcl,$(BUILD)/eco.odb)
+
+final: eco
+	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final.odb)
+	$(call run_stage,gds,$(BUILD)/final.def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final.gds)
+
+views: final
+	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
+
+# What CI runs: the full flow through detailed routing, then the checks of its reports
+ci-flow: route
+	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP)
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+# Floorplan and scan targets on the placed design
+check-floorplan: place
+	$(PNR_COMMAND) scripts/check_floorplan.tcl
+
+# The same check on a placed design with a macro turned and a pin moved, which must fail
+check-floorplan-bad: place
+	@if env CHECK_FLOORPLAN_BREAK=1 $(PNR_COMMAND) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	    cat $(BUILD)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
+	else \
+	    grep '^FAIL' $(BUILD)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; \
+	fi
+
+picture:
+	env PICTURE_DEF=$(BUILD)/final.def PICTURE_LAYERS=true PICTURE_RESOLUTION=2 PICTURE_FILE=$(BUILD)/layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,85 @@
+# Flow checks for CI
+
+lassign $argv build pending top
+
+# Rows of the pending list, as glob patterns of keys
+set waived {}
+if {[file exists $pending]} {
+    set channel [open $pending]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend waived [lindex [split $line] 0]
+    }
+    close $channel
+}
+
+proc listed {key} {
+    foreach row $::waived {
+        if {[string match $row $key] || [string match $row:* $key]} { return $row }
+    }
+    return ""
+}
+
+# Figures of the routing stage
+set figures {}
+set file $build/reports/route.figures
+if {![file exists $file]} {
+    puts "FAIL ci-flow: no figures in $file, so the routing stage did not finish"
+    exit 1
+}
+set channel [open $file]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] >= 2} { dict set figures [lindex $line 0] [lindex $line 1] }
+}
+close $channel
+
+# Constraints that matched nothing, from the stage logs
+set unmatched 0
+foreach stage {floorplan place cts route} {
+    set log $build/logs/$stage.log
+    if {![file exists $log]} {
+        puts "FAIL ci-flow: no log of the $stage stage"
+        exit 1
+    }
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {\[WARNING STA-\d+\] .*(not found|does nothing)} $line]} {
+            puts "  $stage: $line"
+            incr unmatched
+        }
+    }
+    close $channel
+}
+dict set figures unmatched_constraints $unmatched
+
+# Each item against its bar
+set checks [list \
+    unconstrained_endpoints constrained {== 0} \
+    unmatched_constraints sdc {== 0} \
+    illegal_macros macros {== 0} \
+    unconnected_supplies grid {== 0} \
+    unrouted_nets routing {== 0} \
+    router_violations routing {== 0} \
+    setup_slack_ns slack:setup/func/slow {>= 0} \
+    hold_slack_ns slack:hold/func/fast {>= 0}]
+set failed 0
+foreach {figure check bar} $checks {
+    set key $top:$check
+    if {![dict exists $figures $figure] || ![string is double -strict [dict get $figures $figure]]} {
+        puts "FAIL $key: $figure was not reported"
+        incr failed
+        continue
+    }
+    set value [dict get $figures $figure]
+    if {[expr "\$value $bar"]} {
+        puts "pass $key: $figure $value"
+    } elseif {[set row [listed $key]] ne ""} {
+        puts "open $key: $figure $value, listed as $row in $pending"
+    } else {
+        puts "FAIL $key: $figure $value"
+        incr failed
+    }
+}
+puts [expr {$failed ? "ci-flow: $failed check(s) failed" : "ci-flow: all checks passed or listed"}]
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,32 @@
+# Dowitcher timing ECO on the routed design
+
+source [file join [file dirname [info script]] lib.tcl]
+flow_open route
+
+# Time the routed design on extracted wires
+extract_parasitics -ext_model_file $rc_rules -for_timing
+lassign [flow_report_timing eco_start] setup tns hold
+
+# Repair only where the routed design misses
+# The round keeps the placement, reroutes the nets that it touched and checks the router's result again.
+if {$setup < 0 || $hold < 0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} { repair_timing -setup -setup_margin $setup_margin }
+    if {$hold < 0} { repair_timing -hold -hold_margin 0.0 }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build_dir/reports/eco.drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+    flow_note "eco: repaired and routed again"
+} else {
+    flow_note "eco: routed timing met, nothing to repair"
+}
+detailed_route -check_only -output_drc $build_dir/reports/eco.check.drc
+flow_figure eco router_violations [flow_count_violations $build_dir/reports/eco.check.drc]
+lassign [flow_report_timing eco] setup tns hold
+flow_figure eco setup_slack_ns $setup
+flow_figure eco hold_slack_ns $hold
+flow_save eco
