@@ -30,6 +30,9 @@ package dowitcher_model_pkg;
 
   typedef struct { cplx_t taps [16]; } record_t;
 
+  // The larger functions are kept out of line with verilator no_inline_task, because Verilator 5.046
+  // can split a long inlined procedure into several functions and reset its block-local variables.
+
   localparam int EP0 = -9;
   localparam int EP_MIN = -128;
   localparam int EP_MAX = 127;
@@ -200,6 +203,7 @@ package dowitcher_model_pkg;
   // Midamble estimation
 
   function automatic void seed_estimate(input cell_cfg_t c, input cplx_t y [864], output cplx_t seed [16]);
+    /* verilator no_inline_task */
     cplx_t acc;
     int index;
     for (int k = 0; k < 16; k++) begin
@@ -216,6 +220,7 @@ package dowitcher_model_pkg;
 
   function automatic void detect_symbol(input cell_cfg_t c, input cplx_t y [864], input int c0, input cplx_t h [16],
                                         output int dec_i [16], output int dec_q [16]);
+    /* verilator no_inline_task */
     cplx_t window [31];
     cplx_t mfn [16];
     cplx_t mf;
@@ -269,6 +274,7 @@ package dowitcher_model_pkg;
   // Remodulation
 
   function automatic cplx_t remod_data_chip(input cell_cfg_t c, input int dec_i [16], input int dec_q [16], input int i);
+    /* verilator no_inline_task */
     cplx_t full;
     cplx_t symbol;
     full = cplx(0, 0);
@@ -283,6 +289,7 @@ package dowitcher_model_pkg;
   // Reciprocal
 
   function automatic void recip(input longint g, output longint r, output int b);
+    /* verilator no_inline_task */
     longint mantissa;
     longint r0;
     longint u;
@@ -314,6 +321,7 @@ package dowitcher_model_pkg;
   endfunction
 
   function automatic void engine_field_start(inout engine_t e, input cplx_t seed [16]);
+    /* verilator no_inline_task */
     for (int a = 0; a < 16; a++)
       for (int b = a; b < 16; b++)
         e.pm[word_index(a, b)] = (a == b) ? cplx(P_INIT, 0) : cplx(0, 0);
@@ -330,6 +338,7 @@ package dowitcher_model_pkg;
   endfunction
 
   function automatic void engine_shift(inout engine_t e, input bit forward);
+    /* verilator no_inline_task */
     if (forward) begin
       for (int m = 15; m >= 2; m--)
         e.r[m] = e.r[m - 2];
@@ -345,6 +354,7 @@ package dowitcher_model_pkg;
 
   // Product P x conj(R) over the stored words
   function automatic void engine_product(input engine_t e, output cplx_t p [16]);
+    /* verilator no_inline_task */
     cplx_t word;
     for (int a = 0; a < 16; a++)
       p[a] = cplx(0, 0);
@@ -382,6 +392,7 @@ package dowitcher_model_pkg;
   endfunction
 
   function automatic void engine_first_half(inout engine_t e, input int n, output longint gp, output cplx_t pr);
+    /* verilator no_inline_task */
     cplx_t t;
     cplx_t p [16];
     longint mx;
@@ -445,6 +456,7 @@ package dowitcher_model_pkg;
 
   function automatic void combine(input longint gp [4], input cplx_t pr [4], input bit en [4], input cplx_t y, input int n,
                                   output longint gj, output cplx_t err);
+    /* verilator no_inline_task */
     longint gain_sum;
     cplx_t residual;
     gain_sum = lambda_m(n);
@@ -459,6 +471,7 @@ package dowitcher_model_pkg;
   endfunction
 
   function automatic void engine_second_half(inout engine_t e, input int n, input longint gp, input longint gj, input cplx_t err);
+    /* verilator no_inline_task */
     cplx_t p [16];
     cplx_t wv;
     longint go;
@@ -489,6 +502,7 @@ package dowitcher_model_pkg;
   // Slot tracking
 
   function automatic cplx_t reference_chip(input cell_cfg_t c, input int dec_i [22][16], input int dec_q [22][16], input int chip);
+    /* verilator no_inline_task */
     bit [4:0] symbol;
     int position;
     if (chip >= 352 && chip <= 495)
@@ -513,6 +527,7 @@ package dowitcher_model_pkg;
 
   function automatic void track_slot(input cfg_t cfg, input cplx_t y [864], input int cells,
                                      output record_t rec [4][2][22]);
+    /* verilator no_inline_task */
     engine_t engine [4];
     cplx_t seed [4][16];
     bit en [4];
