@@ -361,8 +361,12 @@ module slot_sequencer #(
                 end
 
                 // Detect index 0 while the preload runs
+                //
+                // Detection waits for the engines as well as the window,
+                // because the last tap stream is still on the bus when the
+                // stream loop ends.
                 S_FIRST_DETECT: begin
-                    if (!stream_busy) begin
+                    if (!stream_busy && engines_idle) begin
                         det_start      <= 1'b1;
                         det_slot       <= detect_count;
                         detect_count   <= detect_count + 2'd1;
@@ -449,7 +453,7 @@ module slot_sequencer #(
                 S_PERIOD_DETECT: begin
                     if (period > LAST_DETECTION) begin
                         state <= S_FIRST_UPDATE;
-                    end else if (!stream_busy) begin
+                    end else if (!stream_busy && engines_idle) begin
                         det_start      <= 1'b1;
                         det_slot       <= detect_count;
                         detect_count   <= detect_count + 2'd1;
@@ -614,6 +618,9 @@ module slot_sequencer #(
     // Schedule checks
     assert property (@(posedge clk) disable iff (!rst_n) eng_update |-> !(|eng_busy))
         else $error("eng_update found an engine busy");
+
+    assert property (@(posedge clk) disable iff (!rst_n) det_start |-> !(|eng_busy))
+        else $error("det_start while an engine was still streaming taps");
 
     assert property (@(posedge clk) disable iff (!rst_n)
         (state == S_PERIOD_START && period != 5'd0) |-> !detect_pending)
