@@ -1,3 +1,4 @@
++incdir+model
 rtl/clock_gate.sv
 rtl/synchronizer.sv
 rtl/reset_synchronizer.sv
@@ -11,6 +12,9 @@ rtl/slot_sequencer.sv
 rtl/midamble_estimator.sv
 rtl/detector.sv
 rtl/remodulator.sv
+rtl/engine_round_shift.sv
+rtl/engine_forget_factor.sv
+rtl/engine_reciprocal.sv
 rtl/rls_engine.sv
 rtl/error_combiner.sv
 rtl/record_merge.sv

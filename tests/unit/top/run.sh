@@ -19,9 +19,23 @@ verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-INITIAL
 }
 echo "top: $(grep -c '^%Warning' "$build/build.log" || true) warnings, see $build/build.log"
 
-echo "top: running $*"
-"$build/tb_top" "$@" | tee "$build/run.log"
-grep -q '^PASS' "$build/run.log" || {
-    echo "top: FAIL"
+# Four cells at the chip rate, then two cells and one cell with faster chips
+# and a stalling output, where the detector and the tap streams meet sooner
+failed=0
+run=0
+for plusargs in "+cells=4" "+cells=2 +chip_gap=12 +stall=50 +seed=3" "+cells=1 +chip_gap=12 +seed=5"; do
+    run=$((run + 1))
+    echo "top: run $run: $plusargs"
+    "$build/tb_top" $plusargs > "$build/run_$run.log" 2>&1 || true
+    grep -E '^\[|^PASS|Error' "$build/run_$run.log" | grep -v 'handed over\|sent$' || true
+    if ! grep -q '^PASS' "$build/run_$run.log"; then
+        echo "top: run $run FAILED, see $build/run_$run.log"
+        failed=$((failed + 1))
+    fi
+done
+
+if [ "$failed" -ne 0 ]; then
+    echo "top: FAIL, $failed of $run runs"
     exit 1
-}
+fi
+echo "top: PASS, $run runs"
