@@ -146,7 +146,7 @@ module dowitcher #(
 
     assign clock_gate_test = scan_en | test_mode;
 
-    // The scan stitch connects the chains after the floorplan
+    // Tie the scan outputs low until the scan stitch connects the chains
     assign scan_out = 16'd0;
 
     // Ring and configuration
@@ -389,7 +389,7 @@ module dowitcher #(
         .gj          (gj)
     );
 
-    // Combine the tap outputs, only one engine streams at a time
+    // Combine the tap outputs, of which only one is valid at a time
     always_comb begin
         bus_valid = 1'b0;
         bus_cell  = 2'd0;

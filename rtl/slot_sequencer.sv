@@ -73,8 +73,8 @@ module slot_sequencer #(
     // within 64 cycles, well before the next update.
     localparam logic [7:0] PAIR_REQUEST_CYCLE = 8'd128;
 
-    // An engine raises eng_busy a few cycles after a command, so its busy
-    // flag is trusted only once this many cycles have passed.
+    // An engine raises eng_busy only after it has registered a command, so
+    // the busy flag is trusted once this many cycles have passed.
     localparam logic [1:0] COMMAND_GUARD = 2'd3;
 
     typedef enum logic [4:0] {
@@ -430,7 +430,7 @@ module slot_sequencer #(
                     state      <= S_PERIOD_START;
                 end
 
-                // Stream window of the records, then the next window load
+                // Open the stream window of the records and load the next window
                 S_PERIOD_START: begin
                     if (engines_idle && !detect_pending) begin
                         if (period <= LAST_DETECTION) begin
@@ -462,7 +462,7 @@ module slot_sequencer #(
                     end
                 end
 
-                // Eight updates, exactly 256 cycles apart
+                // Update eight times, exactly 256 cycles apart
                 S_FIRST_UPDATE: begin
                     if (engines_idle && pair_ready && y_ready) begin
                         eng_update   <= 1'b1;
@@ -500,7 +500,7 @@ module slot_sequencer #(
                     end
                 end
 
-                // Field 2 starts from the same seeds
+                // Start field 2 from the same seeds
                 S_FIELD_END: begin
                     if (!field) begin
                         field <= 1'b1;
@@ -567,7 +567,7 @@ module slot_sequencer #(
         end
     end
 
-    // Field 1 takes y from odd chips, field 2 from even chips
+    // Take y from odd chips in field 1 and from even chips in field 2
     always_ff @(posedge clk) begin
         if (read_pipe[1] && read_y_pipe[1]) begin
             y_next <= field ? rd_data[23:0] : rd_data[47:24];
@@ -618,6 +618,9 @@ module slot_sequencer #(
     // Schedule checks
     assert property (@(posedge clk) disable iff (!rst_n) eng_update |-> !(|eng_busy))
         else $error("eng_update found an engine busy");
+
+    assert property (@(posedge clk) disable iff (!rst_n) handover |-> (state == S_IDLE))
+        else $error("handover while the previous page was still tracked");
 
     assert property (@(posedge clk) disable iff (!rst_n) det_start |-> !(|eng_busy))
         else $error("det_start while an engine was still streaming taps");
