@@ -354,8 +354,12 @@ module detector #(
     logic [3:0]         code_reversed;
     logic               scramble_negate;
     logic [1:0]         spread_phase;
-    logic signed [24:0] spread_term_i;
-    logic signed [24:0] spread_term_q;
+    logic signed [19:0] spread_term_i;
+    logic signed [19:0] spread_term_q;
+    logic               spread_minus_i;
+    logic               spread_minus_q;
+    logic signed [24:0] spread_base_i;
+    logic signed [24:0] spread_base_q;
     logic signed [24:0] spread_i;
     logic signed [24:0] spread_q;
     logic signed [24:0] ring_i [16];
@@ -380,7 +384,7 @@ module detector #(
         end
     end
 
-    // Factor ovsf(k, i) conj(sc(i)) = +-j^(-i)
+    // Factor ovsf(k, i) conj(sc(i)) = +-j^(-i), as a swap of I and Q and a sign
     always_comb begin
         scramble_negate = 1'b0;
         for (int c = 0; c < CELLS; c++) begin
@@ -388,32 +392,15 @@ module detector #(
                 scramble_negate = scrambling_code[c*16 + int'(mfn_chip)];
             end
         end
-        spread_phase = 2'd0 - mfn_chip[1:0] + {scramble_negate ^ (^(mfn_chip & code_reversed)), 1'b0};
-        case (spread_phase)
-            2'd0: begin
-                spread_term_i = 25'(mfn_i);
-                spread_term_q = 25'(mfn_q);
-            end
-            2'd1: begin
-                spread_term_i = -25'(mfn_q);
-                spread_term_q = 25'(mfn_i);
-            end
-            2'd2: begin
-                spread_term_i = -25'(mfn_i);
-                spread_term_q = -25'(mfn_q);
-            end
-            default: begin
-                spread_term_i = 25'(mfn_q);
-                spread_term_q = -25'(mfn_i);
-            end
-        endcase
-        if (mfn_chip == 4'd0) begin
-            spread_i = spread_term_i;
-            spread_q = spread_term_q;
-        end else begin
-            spread_i = ring_i[0] + spread_term_i;
-            spread_q = ring_q[0] + spread_term_q;
-        end
+        spread_phase   = 2'd0 - mfn_chip[1:0] + {scramble_negate ^ (^(mfn_chip & code_reversed)), 1'b0};
+        spread_term_i  = spread_phase[0] ? mfn_q : mfn_i;
+        spread_term_q  = spread_phase[0] ? mfn_i : mfn_q;
+        spread_minus_i = spread_phase[1] ^ spread_phase[0];
+        spread_minus_q = spread_phase[1];
+        spread_base_i  = (mfn_chip == 4'd0) ? '0 : ring_i[0];
+        spread_base_q  = (mfn_chip == 4'd0) ? '0 : ring_q[0];
+        spread_i       = spread_base_i + 25'($signed(spread_term_i ^ {20{spread_minus_i}})) + {24'd0, spread_minus_i};
+        spread_q       = spread_base_q + 25'($signed(spread_term_q ^ {20{spread_minus_q}})) + {24'd0, spread_minus_q};
     end
 
     // Rotate the despread sums

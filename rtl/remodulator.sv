@@ -102,8 +102,8 @@ module remodulator #(
     logic              term_half;
     logic [9:0]        term_chip;
     logic [7:0]        term_gain [CELLS];
-    logic signed [2:0] term_dec_i [CELLS];
-    logic signed [2:0] term_dec_q [CELLS];
+    logic [2:0]        term_dec_i [CELLS];
+    logic [2:0]        term_dec_q [CELLS];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -157,22 +157,35 @@ module remodulator #(
         .gated_clk   (sum_clk)
     );
 
+    // Take G(k) d(k) +-1 for d(k) = -3, -1, 0, 1 or 3
+    // The magnitude is 0, G or 3G, and the sign comes in as an inverted operand with a carry.
+    function automatic logic signed [14:0] code_term(input logic [2:0] decision, input logic [9:0] single,
+                                                     input logic [9:0] triple, input logic negate);
+        logic [9:0] magnitude;
+        logic       minus;
+        if (!decision[0]) begin
+            magnitude = '0;
+        end else if (decision[1] ^ decision[2]) begin
+            magnitude = triple;
+        end else begin
+            magnitude = single;
+        end
+        minus = decision[2] ^ negate;
+        return 15'($signed({1'b0, magnitude} ^ {11{minus}})) + {14'd0, minus};
+    endfunction
+
     always_ff @(posedge sum_clk) begin
         for (int c = 0; c < CELLS; c++) begin
-            logic signed [11:0] product_i;
-            logic signed [11:0] product_q;
-            product_i = term_dec_i[c] * $signed({1'b0, term_gain[c]});
-            product_q = term_dec_q[c] * $signed({1'b0, term_gain[c]});
-            if (term_negate) begin
-                product_i = -product_i;
-                product_q = -product_q;
-            end
+            logic [9:0] single;
+            logic [9:0] triple;
+            single = {2'b00, term_gain[c]};
+            triple = single + {1'b0, term_gain[c], 1'b0};
             if (term_first) begin
-                sum_i[c] <= 15'(product_i);
-                sum_q[c] <= 15'(product_q);
+                sum_i[c] <= code_term(term_dec_i[c], single, triple, term_negate);
+                sum_q[c] <= code_term(term_dec_q[c], single, triple, term_negate);
             end else begin
-                sum_i[c] <= sum_i[c] + 15'(product_i);
-                sum_q[c] <= sum_q[c] + 15'(product_q);
+                sum_i[c] <= sum_i[c] + code_term(term_dec_i[c], single, triple, term_negate);
+                sum_q[c] <= sum_q[c] + code_term(term_dec_q[c], single, triple, term_negate);
             end
         end
     end
