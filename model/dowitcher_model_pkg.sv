@@ -13,6 +13,7 @@ package dowitcher_model_pkg;
     bit [7:0]   gain [16];
   } cell_cfg_t;
 
+  // The member is cells because cell is a reserved word of the language.
   typedef struct { cell_cfg_t cells [4]; int forget_exp; } cfg_t;
 
   typedef struct {
@@ -432,6 +433,7 @@ package dowitcher_model_pkg;
       e.ns = 0;
     if (e.ep + e.ns < EP_MIN || e.ep + e.ns > EP_MAX)
       e.ns = 0;
+    // Judge hold with the exponent after the pass, which is the exponent of the words just written.
     e.hold = diagonal_over(md, e.ep);
 
     // Normalize the product
@@ -481,7 +483,7 @@ package dowitcher_model_pkg;
     int bj;
     int sp;
 
-    // Recover the normalization of the first half
+    // Form the product again for sp, which engine_t does not hold, from the unchanged words and regressor
     engine_product(e, p);
     sp = normalize_shift(p);
 

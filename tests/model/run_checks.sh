@@ -22,19 +22,21 @@ compile() {
 
 # Run each bench with the default options and with function splitting off.
 # Verilator 5.046 can reset block-local variables when it splits a long
-# procedure, so the two logs must agree line for line.
+# procedure, so the two logs must agree line for line. This comparison failed
+# as it should on a copy whose model and channel_pkg had no no_inline_task
+# metacomments. The two builds of a bench run side by side with 4 threads each.
 check() {
   local status=0 top variant
   for top in model_check rls_drift; do
+    echo "model tests: building $top (default and nosplit)"
+    compile "$top" "$build/$top.default" &
+    local default_job=$!
+    compile "$top" "$build/$top.nosplit" --output-split-cfuncs 0 &
+    local nosplit_job=$!
+    wait "$default_job" || { echo "model tests: $top did not build, see $build/$top.default.build.log"; status=1; }
+    wait "$nosplit_job" || { echo "model tests: $top did not build, see $build/$top.nosplit.build.log"; status=1; }
     for variant in default nosplit; do
-      echo "model tests: building $top ($variant)"
-      local extra=()
-      [ "$variant" = nosplit ] && extra=(--output-split-cfuncs 0)
-      if ! compile "$top" "$build/$top.$variant" "${extra[@]}"; then
-        echo "model tests: $top ($variant) did not build, see $build/$top.$variant.build.log"
-        status=1
-        continue
-      fi
+      [ -x "$build/$top.$variant/V$top" ] || continue
       echo "model tests: running $top ($variant)"
       "$build/$top.$variant/V$top" > "$build/$top.$variant.log" 2>&1
       [ "$variant" = default ] && grep -v '^- ' "$build/$top.$variant.log" | grep -v '^%\|^\[0\]\|^Aborting'
