@@ -1,10 +1,11 @@
 // Top-level smoke test
 
-module tb_top;
+module tb_top #(
+    parameter int CELLS = 4
+);
 
     import dowitcher_model_pkg::*;
 
-    localparam int CELLS          = 4;
     localparam int CARRIERS       = 3;
     localparam int OWN_CARRIER    = 1;
     localparam int SLOTS          = 2;
@@ -368,7 +369,7 @@ module tb_top;
 
     initial begin
         int waited;
-        if (!$value$plusargs("cells=%d", enabled_cells)) begin
+        if (!$value$plusargs("cells=%d", enabled_cells) || enabled_cells > CELLS) begin
             enabled_cells = CELLS;
         end
         if (!$value$plusargs("chip_gap=%d", chip_gap)) begin
