@@ -149,8 +149,8 @@ scrambling code of 16 bits v(0) to v(15), written by the host.
 * Scrambling chip i is sc(i) = (1 - 2 v(i)) x j^i.
 * OVSF code k (0 to 15) of spreading factor 16 has chip i equal to
   (-1)^popcount(i AND rev4(k)), where rev4 reverses the four bits of k.
-  Code 0 is all ones and code 1 is (1, -1, 1, -1, ...) in the order of the
-  code tree C(16,k).
+  Code 0 is all ones, and code 1 is eight ones followed by eight minus ones,
+  as in the code tree C(16,k).
 * Midamble chip c of the slot (352 <= c <= 495) is m((c - 368) mod 128).
 
 Midamble estimation (seed taps)
@@ -259,13 +259,18 @@ One update, for every enabled engine:
    -8), 16).
 
 8. **Taps.** wv(a) = sat(rne(ps(a) x rj, -16), 16), then
-   h(a) = sat(h(a) + rne(wv(a) x e, clamp(sp + eP + 13 - bj)), 16).
+   h(a) = sat(h(a) + rne(wv(a) x e, clamp(sp + eP + 2 - bj)), 16).
 
 9. prev = 1; kv, ps, ns and hold are kept for the next update.
 
 clamp(s) limits a shift to -48 to 15. eP in steps 3, 6 and 8 is the exponent
 after the pass. Steps 1 to 3 use the taps from before this update, and step 7
 uses the taps from before step 8.
+
+P and its gain are kept in units where the regressor is scaled by 2^-11,
+so the tap step's shift of sp + eP + 2 - bj takes that factor back. It
+collects the tap's 12 fractional bits, less the error's 4, less 11 for the
+product p and 11 for the regressor scale, plus the 16 taken off wv.
 
 The taps are updated with one joint denominator so that the engines share the
 correction of the common error. Each engine forms its gain for P from its own

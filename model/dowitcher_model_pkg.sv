@@ -496,7 +496,7 @@ package dowitcher_model_pkg;
     for (int a = 0; a < 16; a++) begin
       e.kv[a] = csat(crne(cscale(e.ps[a], ro), clamp_shift(2 * sp + e.ep - 8 - bo)), 16);
       wv = csat(crne(cscale(e.ps[a], rj), -16), 16);
-      e.h[a] = csat(cadd(e.h[a], crne(cmul(wv, err), clamp_shift(sp + e.ep + 13 - bj))), 16);
+      e.h[a] = csat(cadd(e.h[a], crne(cmul(wv, err), clamp_shift(sp + e.ep + 2 - bj))), 16);
     end
     e.prev = 1;
   endfunction
