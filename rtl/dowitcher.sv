@@ -1,7 +1,7 @@
 // Dowitcher-CE channel tracker
 
 module dowitcher #(
-    parameter int CELLS = 4
+    parameter int CELLS = 2
 ) (
     input  logic        clk_core,
     input  logic        clk_ring,
