@@ -59,6 +59,9 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Hold between asynchronous clocks has no meaning; the maximum delay above keeps the bound.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# scan_en also shifts chain 15 on the ring clock, and it holds still for a whole ring clock cycle around each
+# shift edge. Bound its path to the ring registers by the ring ports' 16 ns in place of one core period.
+set_max_delay -ignore_clock_latency 16.0 -from [get_ports scan_en] -to [get_clocks clk_ring]
 
 # Asynchronous resets
 # Each reset input is timed against its own clock like any other port, and the bound below covers its paths.
