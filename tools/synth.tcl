@@ -6,9 +6,11 @@ set kit $::env(KIT_REF)
 set platform $::env(KIT_PLATFORM)
 
 # A view of the kit: the flow platform's copy, which the sign-off reads too, else the kit's own
+# The platform's Liberty of the single-port SRAM gives its output load limit as a string in farads, so the
+# macros' Liberty comes from the kit itself.
 proc kit_view {kind name} {
     set copy $::platform/$kind/$name
-    if {[file exists $copy]} { return $copy }
+    if {[file exists $copy] && !($kind eq "lib" && [string match RM_IHPSG13_* $name])} { return $copy }
     set library [expr {[string match RM_IHPSG13_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
     return $::kit/$library/$kind/$name
 }
@@ -47,4 +49,4 @@ report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 report_cell_usage -flat > $out/cells_flat.txt
-write_netlist -flat $out/synth.v
+write_netlist -flat $out/$top.v

@@ -14,7 +14,7 @@ SYNTH_COMMAND = env DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD)/synth KIT_REF=$(KIT_REF
     taskset -c $(CORES) $(SYNTH_TOOL) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 
 # Place and route, one stage a session
-PNR_COMMAND = env FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_SDC=$(FLOW_SDC) \
+PNR_COMMAND = env FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_SDC=$(FLOW_SDC) \
     FLOW_THREADS=$(THREADS) taskset -c $(CORES) $(PNR_TOOL) -threads $(THREADS) -exit
 
 # Views, one corner a session
