@@ -16,7 +16,7 @@ include tools/tools.mk
 GDS_LEFS := $(call kit_view,lef,sg13g2_tech.lef) $(call kit_view,lef,sg13g2_stdcell.lef) \
     $(foreach macro,$(MACROS),$(call kit_view,lef,$(macro).lef))
 GDS_CELLS := $(call kit_view,gds,sg13g2_stdcell.gds) $(foreach macro,$(MACROS),$(call kit_view,gds,$(macro).gds))
-GDS_COMMAND = klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd gds=$(BUILD)/final.gds \
+GDS_COMMAND = klayout -zz -r flow/gds.py -rd def=$(BUILD)/final/$(TOP).def -rd gds=$(BUILD)/final/$(TOP).gds \
     -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
     -rd map=$(KIT_PLATFORM)/sg13g2.map
 
@@ -29,14 +29,14 @@ FLOW_LIBRARY := flow/lib.tcl flow/setup.tcl
 
 # Inputs of each stage, whose content decides whether it runs again
 SYNTH_INPUTS = $(RTL_FILES) $(RTL_LIST) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(BUILD)/synth/synth.v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/pins.tcl \
     flow/pdn.tcl flow/scan.tcl tools/tools.mk
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/regions.tcl
 CTS_INPUTS = $(BUILD)/placed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/cts.tcl flow/clock.tcl
 ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl
-ECO_INPUTS = $(BUILD)/route.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
+ECO_INPUTS = $(BUILD)/route.odb $(BUILD)/route.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
 FINAL_INPUTS = $(BUILD)/eco.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
-VIEWS_INPUTS = $(BUILD)/final.odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
+VIEWS_INPUTS = $(BUILD)/final/$(TOP).odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
     $(FLOW_LIBRARY) flow/views.tcl
 
 # Run a stage unless the hash of its command and inputs matches the one of its last good run
@@ -66,7 +66,7 @@ VIEWS_COMMAND = for corner in slow typical fast; do env VIEW_CORNER=$$corner $(V
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
-	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_COMMAND),$(BUILD)/synth/synth.v)
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_COMMAND),$(BUILD)/synth/$(TOP).v)
 
 floorplan: synth
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_COMMAND) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
@@ -84,15 +84,15 @@ eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(PNR_COMMAND) flow/eco.tcl,$(BUILD)/eco.odb)
 
 final: eco
-	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final.odb)
-	$(call run_stage,gds,$(BUILD)/final.def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final.gds)
+	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)
+	$(call run_stage,gds,$(BUILD)/final/$(TOP).def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final/$(TOP).gds)
 
 views: final
 	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
 
-# What CI runs: the full flow through detailed routing, then the checks of its reports
-ci-flow: route
-	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP)
+# What CI runs: the full flow through detailed routing and its timing ECO, then the checks of its reports
+ci-flow: eco
+	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP) eco
 
 # Constraints and taps on the placed design
 early: place
@@ -102,16 +102,22 @@ early: place
 check-floorplan: place
 	$(PNR_COMMAND) scripts/check_floorplan.tcl
 
-# The same check on a placed design with a macro turned and a pin moved, which must fail
+# The same check on a copy of the placed DEF with engine 0's memory turned and one north pin moved, which must
+# fail on exactly those two points
 check-floorplan-bad: place
-	@if env CHECK_FLOORPLAN_BREAK=1 $(PNR_COMMAND) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
-	    cat $(BUILD)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
-	else \
-	    grep '^FAIL' $(BUILD)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; \
+	@awk '/u_engine.u_sram.u_macro RM_IHPSG13/ && /g_engine\\\[0\\\]/ { sub(/\) FS ;/, ") N ;") } \
+	    /^    - m_chip_tdata\[0\] \+ NET/ { moving = 1 } \
+	    moving && /FIXED/ { $$4 = $$4 + 4800; moving = 0 } { print }' $(BUILD)/placed.def > $(BUILD)/broken.def
+	@if env CHECK_DEF=$(BUILD)/broken.def $(PNR_COMMAND) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the broken floorplan passed"; exit 1; \
 	fi
+	@grep '^FAIL' $(BUILD)/logs/check_floorplan_bad.log
+	@grep -q '^FAIL  engine 0 memory pins face the midline' $(BUILD)/logs/check_floorplan_bad.log && \
+	    grep -q '^FAIL  every north pin at the x' $(BUILD)/logs/check_floorplan_bad.log && \
+	    echo "check-floorplan-bad: failed on the turned memory and the moved pin, as it must"
 
 picture:
-	env PICTURE_DEF=$(BUILD)/final.def PICTURE_LAYERS=true PICTURE_RESOLUTION=2 PICTURE_FILE=$(BUILD)/layout.png \
+	env PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_LAYERS=true PICTURE_RESOLUTION=2 PICTURE_FILE=$(BUILD)/layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 clean-flow:

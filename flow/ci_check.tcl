@@ -1,6 +1,6 @@
 # Flow checks for CI
 
-lassign $argv build pending top
+lassign $argv build pending top stage
 
 # Rows of the pending list, as glob patterns of keys
 set waived {}
@@ -21,11 +21,11 @@ proc listed {key} {
     return ""
 }
 
-# Figures of the routing stage
+# Figures of the last routed stage
 set figures {}
-set file $build/reports/route.figures
+set file $build/reports/$stage.figures
 if {![file exists $file]} {
-    puts "FAIL ci-flow: no figures in $file, so the routing stage did not finish"
+    puts "FAIL ci-flow: no figures in $file, so the $stage stage did not finish"
     exit 1
 }
 set channel [open $file]
@@ -36,16 +36,16 @@ close $channel
 
 # Constraints that matched nothing, from the stage logs
 set unmatched 0
-foreach stage {floorplan place cts route} {
-    set log $build/logs/$stage.log
+foreach step {floorplan place cts route eco} {
+    set log $build/logs/$step.log
     if {![file exists $log]} {
-        puts "FAIL ci-flow: no log of the $stage stage"
+        puts "FAIL ci-flow: no log of the $step stage"
         exit 1
     }
     set channel [open $log]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {\[WARNING STA-\d+\] .*(not found|does nothing)} $line]} {
-            puts "  $stage: $line"
+            puts "  $step: $line"
             incr unmatched
         }
     }

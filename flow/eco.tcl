@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] lib.tcl]
 flow_open route
 
-# Time the routed design on extracted wires
-extract_parasitics -ext_model_file $rc_rules -for_timing
+# Time the routed design on the wires that the routing stage extracted
+# Extraction in this session would drop the router's patches from the database that is saved.
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/route.spef }
 lassign [flow_report_timing eco_start] setup tns hold
 
 # Repair only where the routed design misses
@@ -19,14 +20,16 @@ if {$setup < 0 || $hold < 0} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $build_dir/reports/eco.drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-    extract_parasitics -ext_model_file $rc_rules -for_timing
     flow_note "eco: repaired and routed again"
 } else {
     flow_note "eco: routed timing met, nothing to repair"
 }
 detailed_route -check_only -output_drc $build_dir/reports/eco.check.drc
 flow_figure eco router_violations [flow_count_violations $build_dir/reports/eco.check.drc]
+flow_checks eco
+flow_save eco
+extract_parasitics -ext_model_file $rc_rules -for_timing
 lassign [flow_report_timing eco] setup tns hold
 flow_figure eco setup_slack_ns $setup
+flow_figure eco tns_ns $tns
 flow_figure eco hold_slack_ns $hold
-flow_save eco

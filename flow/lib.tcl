@@ -50,7 +50,7 @@ proc flow_constrain {} {
 # Open the database of a stage
 proc flow_open {stage {corners {slow fast}}} {
     flow_read_views $corners
-    read_db $::build_dir/$stage.odb
+    read_db [expr {$stage eq "final" ? "$::build_dir/final/$::design_top" : "$::build_dir/$stage"}].odb
     if {[info exists ::env(FLOW_TREE_BUILT)] || $stage in {cts route eco final}} {
         set ::clock_tree_built 1
     }
@@ -62,9 +62,10 @@ proc flow_open {stage {corners {slow fast}}} {
 }
 
 # Save a stage as database and DEF, so that the next can restart from it
-proc flow_save {stage} {
-    write_db $::build_dir/$stage.odb
-    write_def $::build_dir/$stage.def
+proc flow_save {stage {path ""}} {
+    if {$path eq ""} { set path $::build_dir/$stage }
+    write_db $path.odb
+    write_def $path.def
     flow_note "saved $stage"
 }
 

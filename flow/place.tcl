@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] regions.tcl]
 flow_open floorplan
 
+# Lead of the memory clocks
+# Behind the tree the memory clocks lead the mean register clock by about 0.75 ns. Placement and its repairs
+# see that lead as a negative latency at the memory clock pins, so that they don't pull the read registers.
+set memory_lead 0.75
+set_clock_latency [expr {-$memory_lead}] [get_pins {*/A_CLK */B_CLK}]
+
 # Buffers at the ports
 buffer_ports
 
@@ -27,13 +33,13 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-lassign [flow_report_timing placed] setup tns hold
-flow_figure placed setup_slack_ns $setup
-flow_figure placed tns_ns $tns
-flow_figure placed hold_slack_ns $hold
+lassign [flow_report_timing place] setup tns hold
+flow_figure place setup_slack_ns $setup
+flow_figure place tns_ns $tns
+flow_figure place hold_slack_ns $hold
 set utilization [expr {([flow_cell_area] + [flow_macro_area]) / [flow_core_area]}]
-flow_figure placed utilization [format %.4f $utilization]
-flow_figure placed cell_area_um2 [format %.0f [flow_cell_area]]
+flow_figure place utilization [format %.4f $utilization]
+flow_figure place cell_area_um2 [format %.0f [flow_cell_area]]
 flow_note [format "place: utilization %.1f%%" [expr {100 * $utilization}]]
-regions_report placed
+regions_report place
 flow_save placed

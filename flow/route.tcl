@@ -40,8 +40,9 @@ flow_note "route: $violations router violations"
 flow_checks route
 flow_save route
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $rc_rules -for_timing
+# Timing on extracted wires, whose parasitics the ECO reads again
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/route.spef
 lassign [flow_report_timing route] setup tns hold
 flow_figure route setup_slack_ns $setup
 flow_figure route tns_ns $tns

@@ -7,9 +7,11 @@ set kit_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # A view of the kit: the flow platform's copy, which the sign-off reads too, else the kit's own
+# The platform's Liberty of the single-port SRAM gives its output load limit as a string in farads, so the
+# macros' Liberty comes from the kit itself.
 proc kit_view {kind name} {
     set copy $::platform_dir/$kind/$name
-    if {[file exists $copy]} { return $copy }
+    if {[file exists $copy] && !($kind eq "lib" && [string match RM_IHPSG13_* $name])} { return $copy }
     set library [expr {[string match RM_IHPSG13_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
     return $::kit_ref/$library/$kind/$name
 }
