@@ -1,6 +1,6 @@
 run,netlist_cells,stage,wns_ns,tns_ns,hold_ns,overflow_edges,router_violations,cell_area_um2,die_um,note
-r001,224979,route,-0.519,-8.11,-0.059,93,0,4097273,3419.04 x 2279.34,first run on the RTL; memory clock lead 0.99 ns
-r002,n/a,route,-0.428,-9.35,0.028,498,0,3959092,3419.04 x 2279.34,kit views as the sign-off reads them; latest register clock 2.702 ns
-r003,213004,eco,-0.197,-2.86,0.054,n/a,0,3975545,n/a,strong trunk buffers; placed WNS -0.310 ns from memory reads
-r004,191553,eco,-0.166,-2.39,0.052,531,0,3755886,3282.72 x 2188.62,memory lead modelled in placement; placed WNS +0.088 ns
-r005,185977,eco,-0.037,-0.12,0.080,85,0,3684355,3260.16 x 2173.50,scan_en bounded to the ring chain; placed WNS +0.126 ns
+r02,224979,route,-0.519,-8.11,-0.059,93,0,4097273,3419.04 x 2279.34,first run on the RTL; memory clock lead 0.99 ns
+r03,n/a,route,-0.428,-9.35,0.028,498,0,3959092,3419.04 x 2279.34,kit views as the sign-off reads them; latest register clock 2.702 ns
+r04,213004,eco,-0.197,-2.86,0.054,n/a,0,3975545,n/a,strong trunk buffers; placed WNS -0.310 ns from memory reads
+r05,191553,eco,-0.166,-2.39,0.052,531,0,3755886,3282.72 x 2188.62,memory lead modelled in placement; placed WNS +0.088 ns
+r06,185977,eco,-0.037,-0.12,0.080,85,0,3684355,3260.16 x 2173.50,scan_en bounded to the ring chain; placed WNS +0.126 ns

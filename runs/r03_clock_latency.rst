@@ -1,5 +1,5 @@
-Run r002: register clock insertion delay
-========================================
+Run r03: register clock insertion delay
+=======================================
 
 With the memory lead in its window, the register tree of ``clk_core`` was the problem. Its
 latest register clock came to 2.702 ns at the slow corner, over the limit of 2.7 ns. The
@@ -28,5 +28,5 @@ buffer at the root and on the trunk gave the shortest tree. The flow takes that 
      - 2214 to 2313
      - 100
 
-In r003 the latest register clock was 2.434 ns, and the memories led by 0.768 to
+In r04 the latest register clock was 2.434 ns, and the memories led by 0.768 to
 0.776 ns. The repairs behind the tree add about 0.15 ns to the tree's own latency.

@@ -1,5 +1,5 @@
-Run r001: memory clock lead and kit views
-=========================================
+Run r02: memory clock lead and kit views
+========================================
 
 This was the first run of the flow on the RTL, with all four engines. Synthesis gave
 224,979 cells, and the core came out at 3,419 x 2,279 um for 62% utilization. The flow
@@ -30,8 +30,8 @@ the repairs went from 0.05 to 0.1 ns.
    :header-rows: 1
 
    * - figure
-     - r001
-     - r002
+     - r02
+     - r03
    * - memory clock lead (ns)
      - 0.986 to 1.005
      - 0.758 to 0.768

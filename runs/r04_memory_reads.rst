@@ -1,5 +1,5 @@
-Run r003: memory reads at placement and hold after extraction
-=============================================================
+Run r04: memory reads at placement and hold after extraction
+============================================================
 
 Placed timing missed by 0.310 ns, at the edge of the aim of 5% of the period. The worst ends
 were the read registers of the slot buffer, whose memory clock-to-output is 5.52 ns at the
@@ -26,8 +26,8 @@ stage and reads its figures.
    :header-rows: 1
 
    * - figure
-     - r003
-     - r004
+     - r04
+     - r05
    * - placed WNS (ns)
      - -0.310
      - +0.088

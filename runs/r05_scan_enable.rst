@@ -1,5 +1,5 @@
-Run r004: scan enable into the ring chain
-=========================================
+Run r05: scan enable into the ring chain
+========================================
 
 Behind the clock tree, the ring-clock registers missed by up to 0.46 ns on paths from
 ``scan_en``. The port is timed on ``clk_core``, and it also drives the scan enables of
@@ -20,8 +20,8 @@ one core period.
    :header-rows: 1
 
    * - figure
-     - r004
-     - r005
+     - r05
+     - r06
    * - worst ring-clock end behind the tree (ns)
      - -0.462
      - met
