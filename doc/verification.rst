@@ -1,0 +1,156 @@
+Dowitcher-CE verification
+=========================
+
+The top-level testbench drives one Dowitcher-CE copy at its ports only, as the
+copy below, the copy above and the host would. It is written from the
+Dowitcher-CE specification and the Dowitcher-CE interface guide, and it uses
+the reference model package as its scoreboard, so every own record is checked
+bit for bit. The bench is ``dowitcher_tb`` in ``tb/dowitcher_tb.sv``, with its
+generator and helpers in ``tb/dowitcher_tb_pkg.sv``. It instantiates the design
+as ``dut`` with its default ``CELLS``, uses no DPI and writes no files. The
+bench's own ``CELLS`` must equal the top's default of 2. A record of a cell at
+or beyond it fails the run, and the runs also write the registers of cells 2
+and 3, which the design must ignore.
+
+Testbench
+---------
+
+The bench has four sources and one set of references.
+
+* The chip source sends pages built by a channel generator. Each cell sends its
+  midamble in chips 352 to 495 and data chips of random QPSK or 16QAM symbols
+  on its active codes, with its gains and scrambling code. Every cell passes
+  through its own 16-tap channel with an exponential power profile. The cells
+  are summed, noise is added, and the result is rounded and saturated to 12
+  bits, or to 16 bits where the port saturation is under test. Chips of the
+  other carriers are interleaved with markers of their own.
+* The ring source sends frames of three bytes on ``clk_ring``, including
+  frames for other copies, frames held back to back, cut frames and frames to
+  unused addresses.
+* The south record source sends 9-beat records with random gaps and
+  bubbles. Their headers carry a tag that own records cannot have, so each
+  record at the north port is known by its first beat.
+* The north port takes beats always, at random, in single-cycle pulses, or
+  not at all.
+
+The references follow the specification. A configuration model keeps the
+staged and committed registers and the pending commit. A page model counts
+chips of the selected carrier from each marker and decides each hand-over and
+each dropped page. At each hand-over the bench calls ``track_slot`` on the
+page as received and queues the 44 records of every enabled cell in
+processing order. Every run checks the following in every cycle:
+
+* ``m_chip_*`` equals the south beat of two cycles before, and
+  ``ring_out_*`` equals the ring byte of two ring cycles before, with the hop
+  count decremented at the first byte of each frame.
+* ``m_chip_tvalid``, ``m_rec_tvalid`` and ``s_rec_tready`` are low from the
+  fall of the core reset until the second edge after its rise, and
+  ``ring_out_frame`` is low through the ring reset.
+* A beat at the north port does not change or vanish before it is taken.
+* Each record has nine beats and comes from one source. Records of the copy
+  below come out once, in order and unchanged. Own records come out in
+  processing order, bit for bit as the model gives them, with the counts of
+  dropped own records and dropped pages in their headers.
+
+A ring write is applied to the configuration model two ring cycles and six
+core cycles after its last byte, and the runs keep every hand-over away from
+that window except where a run sweeps the window on purpose. The end of
+tracking is taken from the last own record of a slot, and no marker is sent
+within 512 cycles of it.
+
+The bench keeps its own random generator, seeded by ``+seed``, so a seed gives
+the same traffic in every simulator. The ``clk_ring`` phase moves with the seed
+in steps that never meet a ``clk_core`` edge. ``clk_core`` takes its period
+from ``+period_ns``.
+
+Running the bench
+-----------------
+
+The sign-off runs every run of the bench on the RTL::
+
+    signoff run signoff/dowitcher.toml --only design,bench
+
+``design.json`` lists the runs. To run one of them by hand, build the bench
+with the simulator as ``design.json`` gives the files, and start it with the
+plusargs of the run, for example ``+test=commit +seed=6 +period_ns=6.1035``.
+Each run prints its progress, and its last line is ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run that passes its cycle limit.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 18 12
+
+   * - run
+     - checks
+     - review finding
+     - seconds
+   * - workload
+     - Every cell, 16 codes, 16QAM, one chip every 128 cycles on each of three interleaved carriers. Two consecutive tracked slots, a configuration staged and committed during the first. Every record bit for bit. Prints ``FIGURE slot_cycles``, the largest count of cycles from the marker that hands a page over to the last beat of that page's last own record.
+     - R1
+     - 4.6
+   * - passthrough
+     - Random chips of all carriers with random markers and idle data, random ring frames and records of the copy below under a random ready. Chip and ring latency of exactly two cycles, hop count decrement, no own record.
+     - R2
+     - 0.5
+   * - records
+     - Random ready, single-cycle ready pulses and a stall of 6,800 cycles over three stream windows, with records of the copy below sent at random throughout. The stall must keep exactly seven own records (63 of 64 beats) and drop the rest whole, the next own record must count the drops, and after the stall the sources must alternate.
+     - R2
+     - 2.9
+   * - resets_alone
+     - A core reset alone in mid-traffic (a ring frame in flight, frames during the reset, chips and records flowing) and a ring reset alone in the middle of a frame, each after an odd and after an even number of frames taken. A marker on the second edge after the core reset is ignored and one on the third edge starts the page, ``s_rec_tready`` is high in the first cycle, and a ring frame on the third ring edge is taken. No write is performed that was not sent after the reset.
+     - R7, S2
+     - 2.4
+   * - resets_min
+     - Both resets together at 200 ns from the power-up state, the ring reset alone and the core reset alone at 200 ns, and a 200 ns core reset started in each cycle from 3 before to 13 after the last ring edge of a register write. After each reset the write must be absent.
+     - R7, S2
+     - 2.5
+   * - commit
+     - The commit, and a staged write after the commit, each swept over the 15 cycles from 2 before to 12 after the last ring edge of the write, against a marker that hands a page over. The records show whether the slot used the new configuration, and the change must happen once, within 12 cycles. Staged writes with no commit are never used.
+     - R4, S3
+     - 3.4
+   * - carrier
+     - Carrier 0 absent and carrier 2 selected: the first slot of carrier 2 is tracked and its records carry carrier 2, also after the select changes during tracking. A change from carrier 2 to 1 in the middle of a page discards the page without counting it, and filling starts at the next marker of carrier 1.
+     - R5
+     - 0.9
+   * - pages
+     - A core reset released in the middle of a slot followed by 864 chips with no marker, then pages of 863 and 865 chips and an early marker after 500 chips: no record for any of them, and three drops in the first record of the next good page. A page dropped while tracking is busy, with a commit pending, must not commit, and the next hand-over takes the commit.
+     - R6, S3
+     - 3.1
+   * - fields
+     - The first record of each field of three cells, on channels that the seed does not match, with chips beyond 12 bits in the guard period: bit for bit against the model and different from the seed. Field 1 symbol 21 is the first of these.
+     - R3, S5
+     - 1.2
+   * - modes
+     - One active code at n = 4 (written as 2), QPSK on all codes, mixed modulation on a mask with gaps, a disabled cell, then 16QAM with gaps and one active code at n = 10 (written as 13). The first slot is checked whole.
+     - S4
+     - 3.0
+   * - convergence
+     - Four equal-power cells at n = 4 with four QPSK codes each, one slot checked whole. At the end of each field the tap error of every cell against its true channel must be below the error of its seed. Prints ``FIGURE tap_error_cellC_fieldF``.
+     - S1
+     - 2.4
+
+The seconds are the wall times of the sign-off's build of the bench on this
+machine. All runs together take about 27 seconds.
+
+The review findings R8 to R10 concern size, clocks and placement, and no bench
+run covers them.
+
+What is not checked
+-------------------
+
+* ``test_mode`` and ``scan_en`` stay low, and ``scan_in`` and ``scan_out`` are
+  not used. The scan chains are checked by the scan shift simulation.
+* Only the default ``CELLS`` of 2 is run. A top built with 3 or 4 cells needs
+  the bench's ``CELLS`` changed to match.
+* A ring frame completed within six ring cycles after a core reset ends may be
+  taken or discarded, because the specification does not fix when the ring
+  port sees the core again. The runs send no frame in that window.
+* The alternation of the two record sources is checked after the long stall,
+  where both sources are known to wait. Elsewhere the bench checks only that
+  both sources get through.
+* The exact cycle on which a register write is performed is not checked. The
+  commit run checks that the write takes effect once and within 12 cycles of
+  its last ring edge.
