@@ -83,7 +83,7 @@ module config_registers #(
         end
     end
 
-    assign write = flag_sync != flag_previous && active_sync && hold_count == 3'd0;
+    assign write = flag_sync != flag_previous && hold_count == 3'd0;
 
     // Decode cell and offset
     always_comb begin

@@ -21,6 +21,7 @@ module ring_port (
     logic [1:0] byte_index;
     logic       frame_taken;
     logic [7:0] frame_addr;
+    logic       frame_complete;
 
     // Input registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -85,13 +86,20 @@ module ring_port (
     end
 
     // Hold the frame for the core and toggle the flag
+    assign frame_complete = in_frame && byte_index == 2'd2 && frame_taken && core_active_sync;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_flag <= 1'b0;
-            ring_addr <= '0;
-            ring_data <= '0;
-        end else if (in_frame && byte_index == 2'd2 && frame_taken && core_active_sync) begin
+        end else if (frame_complete) begin
             ring_flag <= !ring_flag;
+        end
+    end
+
+    // Keep the held frame through a ring reset, because the core can still
+    // be writing it when the reset arrives
+    always_ff @(posedge clk) begin
+        if (frame_complete) begin
             ring_addr <= frame_addr;
             ring_data <= in_data;
         end
