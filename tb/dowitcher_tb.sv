@@ -1964,7 +1964,9 @@ module dowitcher_tb;
     for (int c = 0; c < 4; c++)
       source.random_channel(signal, c, 0.5, 0.5);
     write_config(cfg, 4, 1);
-    make_page(cfg, 4'hF, 4.0, 12, page_a);
+
+    // Only the tracked cells are on the air, so that the error is the tracker's own
+    make_page(cfg, 4'((1 << CELLS) - 1), 4.0, 12, page_a);
     push_page(0, page_a, 1, 1, 3'b000);
     push_marker(0);
     wait_handover(1, 5000, "the tracked slot");
