@@ -63,7 +63,7 @@
       "model"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -87,7 +87,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -29,6 +29,20 @@ module error_combiner #(
         .lambda     (lambda)
     );
 
+    // Register the forgetting factor
+    // It changes only at a commit, thousands of cycles before the first
+    // share arrives, so the extra cycle never shows; it keeps the table off
+    // the path into the sum.
+    logic [15:0] lambda_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lambda_q <= 16'd61681;
+        end else begin
+            lambda_q <= lambda;
+        end
+    end
+
     // Sum over the enabled engines
     logic signed [37:0] residual_i;
     logic signed [37:0] residual_q;
@@ -37,7 +51,7 @@ module error_combiner #(
     always_comb begin
         residual_i = 38'(signed'(eng_y[11:0])) <<< 12;
         residual_q = 38'(signed'(eng_y[23:12])) <<< 12;
-        gain_sum   = 51'(lambda);
+        gain_sum   = 51'(lambda_q);
         for (int c = 0; c < CELLS; c++) begin
             if (cell_enable[c]) begin
                 residual_i = residual_i - 38'(signed'(pr[c*72 +: 36]));
