@@ -128,3 +128,201 @@ leaves one cycle after it entered, whatever its carrier. A ring byte takes
 the same single ``clk_ring`` cycle from the south port register to the north
 port register, with the first byte of each frame decremented by 1 modulo 256.
 Both stay within the specification's limit of two cycles.
+
+Pages and configuration
+-----------------------
+
+A page fills with the chips of the selected carrier from a slot-start marker
+(``s_chip_tuser`` high on a chip of that carrier). The marker's chip is chip
+0. The page is valid when exactly 864 chips have been written since its own
+marker, when the next marker arrives. At that marker:
+
+* If the page is valid and tracking is idle, the page is handed to tracking,
+  the staged configuration is committed where a commit is pending, and the
+  other page starts to fill with the marker's chip.
+* Otherwise the page is dropped and counted, and the same page starts to fill
+  again. A page under tracking is never written.
+
+Chips after the 864th and before the next marker make the page invalid.
+Chips that arrive before the first marker after a reset or a carrier change
+are discarded. A reset clears both valid flags. A carrier change takes effect
+at once: it discards the page being filled, and filling starts again at the
+next marker of the new carrier. A page discarded this way is not counted.
+
+The host writes the staged registers, then the commit register. At a page
+hand-over the staged copy is committed only if the commit register was
+written after the last write to a staged register and after the previous
+commit. A write to a staged register after the commit register cancels the
+pending commit until the commit register is written again. The carrier
+select is not staged and does not affect a pending commit.
+
+Records
+-------
+
+Each enabled cell gives one record per symbol, 44 a slot, in processing order:
+field 1 symbols 21 down to 0, then field 2 symbols 0 to 21, and within a
+symbol in cell order. A record is nine beats. The record carries the taps
+after the last update of its symbol.
+
+.. list-table:: Record header, beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - cell
+   * - 2
+     - field (0 for field 1, 1 for field 2)
+   * - 7:3
+     - symbol s (0 to 21)
+   * - 15:8
+     - slot sequence: number of pages handed to tracking since reset, modulo 256, counting this one from 1
+   * - 17:16
+     - carrier select at the page hand-over
+   * - 23:18
+     - 0
+   * - 31:24
+     - own records dropped since the previous own record was sent, saturating at 255
+   * - 39:32
+     - pages dropped since the previous own record was sent, saturating at 255
+   * - 63:40
+     - 0
+
+Beats 1 to 8: beat b holds tap 2(b-1) in bits 31:0 and tap 2(b-1)+1 in bits
+63:32, each with I in the low 16 bits and Q in the high 16 bits. Beat 8 has
+``tlast``.
+
+The record merge writes an own record into its 64-beat FIFO only if all nine
+beats fit when its header is formed; otherwise the record is dropped whole
+and counted. Records of the copy below are never dropped. At each record
+boundary the output takes the next record from the copy below or from the
+FIFO, alternating where both are waiting. The beats of a record leave
+together, without a record of the other source between them.
+
+Ring
+----
+
+The ring carries frames of three bytes on ``ring_in_data`` while
+``ring_in_frame`` is high: the hop count, the register address and the data.
+Bytes are counted from the rising edge of the frame signal, so frames can
+follow each other with the frame signal held high. A frame cut short by the
+frame signal falling is discarded.
+
+A copy forwards every byte one ``clk_ring`` cycle after its input register,
+with the hop count (the first byte of each frame) decremented by 1, modulo
+256. It takes a frame whose hop count is 0. The copy next to the host has
+position 0.
+
+``ring_port`` holds the address and data of the last frame taken and toggles
+a flag. ``config_registers`` passes the flag through a three-stage
+synchronizer and performs the write when the synchronized flag differs from
+its previous value, within five core cycles of the toggle. The holding
+registers change at most once every three ring cycles, so they are stable
+while the core reads them.
+
+Registers
+~~~~~~~~~
+
+Writes to unused addresses, and to cells at or beyond ``CELLS``, are ignored.
+There is no read access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - reset
+   * - 48c + 0
+     - cell c enable, bit 0 (staged)
+     - 0
+   * - 48c + 1 to 48c + 16
+     - cell c midamble code, byte i holds b(8i) in bit 0 to b(8i+7) in bit 7 (staged)
+     - 0
+   * - 48c + 17, 48c + 18
+     - cell c scrambling code v(0..7), v(8..15) (staged)
+     - 0
+   * - 48c + 19, 48c + 20
+     - cell c code mask, codes 0 to 7, 8 to 15 (staged)
+     - 0
+   * - 48c + 21, 48c + 22
+     - cell c modulation, bit k set for 16QAM on code k, codes 0 to 7, 8 to 15 (staged)
+     - 0
+   * - 48c + 24 to 48c + 39
+     - cell c gain G(k) of code k = address - 48c - 24 (staged)
+     - 0
+   * - 192
+     - forgetting exponent n, bits 3:0, values below 4 read as 4 and above 10 as 10 (staged)
+     - 4
+   * - 193
+     - carrier select, bits 1:0, takes effect at once (3 selects no carrier)
+     - 0
+   * - 194
+     - commit, any data
+     - none
+
+Resets
+------
+
+Each clock domain has an active-low asynchronous reset with synchronized
+release, ``rst_core_n`` for ``clk_core`` and ``rst_ring_n`` for
+``clk_ring``. A reset must be held low for at least 200 ns (five
+``clk_ring`` cycles, 33 ``clk_core`` cycles). Its synchronizer has two
+stages, so the domain leaves reset at the second rising edge of its clock
+after the reset input rises, and a transfer at the third edge is the first
+one accepted. In test mode the synchronizers are bypassed.
+
+The core reset alone clears the slot buffer's fill state and valid flags,
+stops tracking, empties the record FIFO and the output buffer, clears the
+counters and returns every register of ``config_registers`` to its reset
+value. While it lasts, ``m_chip_tvalid``, ``m_rec_tvalid`` and
+``s_rec_tready`` are low, chips are ignored, and ring frames addressed to
+this copy are discarded (the ring port sees the core reset through a
+synchronizer). The ring keeps forwarding. After the core reset no frame
+taken before or during it is performed.
+
+The ring reset alone clears the ring port: ``ring_out_frame`` is low while it
+lasts and the frame in progress is lost. It causes no register write. The
+core domain sees the ring reset through a two-stage synchronizer, and copies
+the synchronized flag into its previous value, without a write, while the
+ring reset or the core reset lasts and for five core cycles after either
+ends. The flag's synchronizer has one stage more than the reset's, so the
+flag never changes before the core sees the ring reset.
+
+Where requests meet
+-------------------
+
+The cases below are those where two requests can meet on one register, page
+or port. Each gives the outcome, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - A ring write to a staged register in the cycle of a commit
+     - The commit takes the staged values from before the write. The write then lands in the staged copy and waits for the next commit register write.
+   * - A write to the commit register in the cycle of a commit
+     - The commit happens only if it was already pending. The new write leaves a commit pending for the next hand-over.
+   * - A staged write after the commit register, before the hand-over
+     - The pending commit is cancelled. Writes to unused addresses and to cells at or beyond ``CELLS`` cancel nothing.
+   * - A carrier change while a page fills
+     - The page is discarded without being counted. The first marker of the new carrier starts a page. A write of the value already selected changes nothing. Select 3 takes no chips.
+   * - A carrier change within five core cycles of a marker of either carrier
+     - Whether that marker is taken is free; the host cannot place a ring write more closely.
+   * - A marker while tracking is busy, or after a short or long page
+     - The page is dropped and counted, and the same page fills again from this marker. The staged configuration is not committed.
+   * - The first marker after a reset or a carrier change
+     - It starts a page and is not counted as a drop.
+   * - A dropped page and an own record header in the same cycle
+     - The drop counts toward the next own record.
+   * - An own record that finds fewer than nine free FIFO beats
+     - The record is dropped whole and counted in the next own record that enters the FIFO. Counters clear when a record enters the FIFO.
+   * - An own record and a record of the copy below both waiting at a record boundary
+     - They alternate. An own record takes part only once all nine beats are in the FIFO. The beats of one record are never separated by a beat of the other source.
+   * - ``s_rec_tready`` and the copy below
+     - The input buffer holds four beats behind the port register. ``s_rec_tready`` is high in a cycle when at most two beats will be held after the next edge, counting the beat that leaves.
+   * - A ring frame that ends during a core reset, or within five core cycles after the core domain sees both resets released
+     - The frame is discarded. A frame that ends later is performed.
+   * - A ring reset during a frame
+     - The frame is lost; no write results, whatever the number of frames taken before.
