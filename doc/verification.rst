@@ -90,53 +90,90 @@ Runs
    * - workload
      - Every cell, 16 codes, 16QAM, one chip every 128 cycles on each of three interleaved carriers. Two consecutive tracked slots, a configuration staged and committed during the first. Every record bit for bit. Prints ``FIGURE slot_cycles``, the largest count of cycles from the marker that hands a page over to the last beat of that page's last own record.
      - R1
-     - 4.6
+     - 2.3
    * - passthrough
      - Random chips of all carriers with random markers and idle data, random ring frames and records of the copy below under a random ready. Chip and ring latency of exactly two cycles, hop count decrement, no own record.
      - R2
-     - 0.5
+     - 0.3
    * - records
-     - Random ready, single-cycle ready pulses and a stall of 6,800 cycles over three stream windows, with records of the copy below sent at random throughout. The stall must keep exactly seven own records (63 of 64 beats) and drop the rest whole, the next own record must count the drops, and after the stall the sources must alternate.
+     - Random ready, single-cycle ready pulses and a stall long enough for twelve own records, with records of the copy below sent at random throughout. The stall must keep exactly seven own records (63 of 64 beats) and drop the rest whole, the next own record must count the drops, and after the stall the sources must alternate.
      - R2
-     - 2.9
+     - 1.2
    * - resets_alone
      - A core reset alone in mid-traffic (a ring frame in flight, frames during the reset, chips and records flowing) and a ring reset alone in the middle of a frame, each after an odd and after an even number of frames taken. A marker on the second edge after the core reset is ignored and one on the third edge starts the page, ``s_rec_tready`` is high in the first cycle, and a ring frame on the third ring edge is taken. No write is performed that was not sent after the reset.
      - R7, S2
-     - 2.4
+     - 1.4
    * - resets_min
      - Both resets together at 200 ns from the power-up state, the ring reset alone and the core reset alone at 200 ns, and a 200 ns core reset started in each cycle from 3 before to 13 after the last ring edge of a register write. After each reset the write must be absent.
      - R7, S2
-     - 2.5
+     - 2.2
    * - commit
      - The commit, and a staged write after the commit, each swept over the 15 cycles from 2 before to 12 after the last ring edge of the write, against a marker that hands a page over. The records show whether the slot used the new configuration, and the change must happen once, within 12 cycles. Staged writes with no commit are never used.
      - R4, S3
-     - 3.4
+     - 2.4
    * - carrier
      - Carrier 0 absent and carrier 2 selected: the first slot of carrier 2 is tracked and its records carry carrier 2, also after the select changes during tracking. A change from carrier 2 to 1 in the middle of a page discards the page without counting it, and filling starts at the next marker of carrier 1.
      - R5
-     - 0.9
+     - 0.6
    * - pages
      - A core reset released in the middle of a slot followed by 864 chips with no marker, then pages of 863 and 865 chips and an early marker after 500 chips: no record for any of them, and three drops in the first record of the next good page. A page dropped while tracking is busy, with a commit pending, must not commit, and the next hand-over takes the commit.
      - R6, S3
-     - 3.1
+     - 1.5
    * - fields
-     - The first record of each field of three cells, on channels that the seed does not match, with chips beyond 12 bits in the guard period: bit for bit against the model and different from the seed. Field 1 symbol 21 is the first of these.
+     - The first record of each field of every cell, on channels that the seed does not match, with chips beyond 12 bits in the guard period: bit for bit against the model and different from the seed. Field 1 symbol 21 is the first of these.
      - R3, S5
-     - 1.2
+     - 0.8
    * - modes
-     - One active code at n = 4 (written as 2), QPSK on all codes, mixed modulation on a mask with gaps, a disabled cell, then 16QAM with gaps and one active code at n = 10 (written as 13). The first slot is checked whole.
+     - One active code and QPSK on all 16 codes at n = 4 (written as 2), checked over the whole slot, then mixed modulation on a mask with gaps and a disabled cell at n = 10 (written as 13).
      - S4
-     - 3.0
+     - 2.1
    * - convergence
-     - Four equal-power cells at n = 4 with four QPSK codes each, one slot checked whole. At the end of each field the tap error of every cell against its true channel must be below the error of its seed. Prints ``FIGURE tap_error_cellC_fieldF``.
+     - Every cell at equal power and n = 4, with four QPSK codes each and only the tracked cells on the air, one slot checked whole. At the end of each field the tap error of every cell against its true channel must be below the error of its seed. Prints ``FIGURE tap_error_cellC_fieldF``.
      - S1
-     - 2.4
+     - 2.1
 
 The seconds are the wall times of the sign-off's build of the bench on this
-machine. All runs together take about 27 seconds.
+machine, with ``CELLS`` at 2. All runs together take about 17 seconds.
 
 The review findings R8 to R10 concern size, clocks and placement, and no bench
 run covers them.
+
+Results
+-------
+
+Every run passes on the RTL in the sign-off's bench check. The figures below
+are from that check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - result
+     - limit
+   * - ``slot_cycles`` (workload)
+     - 95,317 cycles
+     - 110,592 cycles
+   * - own records kept over the long stall (records)
+     - 7 (7 dropped and counted)
+     - exactly 7
+   * - first marker offset at which a write is taken before the hand-over (commit, both sweeps)
+     - 8 cycles after the last ring edge
+     - 12 cycles
+   * - tap error at the end of field 1, cells 0 and 1 (convergence)
+     - 0.029 and 0.031
+     - seed 0.081 and 0.069
+   * - tap error at the end of field 2, cells 0 and 1 (convergence)
+     - 0.024 and 0.037
+     - seed 0.081 and 0.069
+
+The tap error is the squared distance of the 16 taps from the true channel,
+with a tap of 4096 as one.
+
+Every run also passes from a random start state (the simulator's
+``+verilator+rand+reset+2``, as the gate runs use). The bench lowers both
+resets half a nanosecond after time 0, so that the asynchronous resets act
+before the first clock edge.
 
 What is not checked
 -------------------

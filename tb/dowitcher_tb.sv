@@ -1100,8 +1100,10 @@ module dowitcher_tb;
     wait_records(index, slots[index].expected, SLOT_TIME + 20000);
   endtask
 
-  // Outputs are judged only once the reset has acted
+  // The resets fall after time 0, so that asynchronous resets act before the first clock edge, and outputs are
+  // judged only once they have
   task automatic bench_start(real length_ns = 300.0);
+    #(0.501);
     core_reset_assert();
     ring_reset_assert();
     #(1.0);
@@ -1562,8 +1564,8 @@ module dowitcher_tb;
     note("resets at the minimum length of 200 ns, from a random start state");
     cycle_limit = 160000;
 
-    // Both resets together, from the state the design powered up in
-    #(97.001);
+    // Both resets together, from the state the design powered up in, before its first clock edge
+    #(0.501);
     core_reset_assert();
     ring_reset_assert();
     #(1.0);
@@ -2143,8 +2145,8 @@ module dowitcher_tb;
     // Drive every input before the first edge
     clk_core = 0;
     clk_ring = 0;
-    rst_core_n = 0;
-    rst_ring_n = 0;
+    rst_core_n = 1;
+    rst_ring_n = 1;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2159,12 +2161,7 @@ module dowitcher_tb;
     ring_in_data = '0;
     ring_in_frame = 0;
 
-    // The run with the random start leaves both resets high until it resets on its own
     checks_on = 0;
-    if (test_name == "resets_min") begin
-      rst_core_n = 1;
-      rst_ring_n = 1;
-    end
 
     // Edges fall on whole picoseconds, and the ring phase, which moves with the seed, never meets a core edge
     core_half_ns = real'($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
