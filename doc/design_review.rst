@@ -86,7 +86,7 @@ Second review
      - With four equal-power cells and n = 4 each engine forms its gain as if it alone removed the common error, so the summed correction overshoots (about -1.4 times the error in steady state, -3 times after a field start) and the taps diverge.
      - serious
      - The taps are updated with the product P x over one joint denominator, the forgetting factor plus the sum of x^H P x over the enabled engines; each engine keeps its own denominator for its P update.
-     - bench run workload (four equal-power cells, n = 4); model test against the true channel
+     - bench run convergence (every cell at equal power); model tracking test against the true channel
    * - S2
      - A reset of one clock domain alone changes the ring's toggle flag, and the core then performs a write that was never sent, or repeats the last one.
      - serious
