@@ -70,8 +70,10 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ring_outside -max 2.2 [get_ports rst_ring_n]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports rst_ring_n]
 
-# The reset inputs are asynchronous and assert without a clock. Bound each from its port to the reset
-# synchronizer, or through the test bypass to every register, within one core period.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_core_n rst_ring_n}]
+# The reset inputs are asynchronous and assert without a clock. In test mode each port drives every register of
+# its domain through the synchronizer's bypass, and the tester moves it only between shift cycles of 40 ns, so
+# the bound from the ports is half a shift cycle.
+set reset_bound 20.0
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_core_n rst_ring_n}]
 # Reset assertion is asynchronous, so hold from the reset ports has no meaning; the bound above stays.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
