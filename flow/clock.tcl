@@ -95,10 +95,11 @@ proc clock_delay_behind {driver cell name} {
     return $buffer
 }
 
-# A placed clock buffer on an input net, driving a new net of its own name
+# A placed clock buffer on an input net, driving a new net of the given name
+# The buffer takes the name with _buffer behind it: a net and an instance of one name are read as one in SPEF.
 proc clock_buffer {name cell x y input} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input

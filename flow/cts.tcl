@@ -50,7 +50,7 @@ for {set count 0} {$count <= 10} {incr count} {
     flow_note [format "cts: %d root buffers, registers at %.3f ns, memories lead by %.3f to %.3f ns" $count $mean $low $high]
     if {$count == 10} break
     if {$lead < $lead_aim - $root_delay_step / 2} {
-        lappend root_buffers [clock_delay_root clk_core $root_delay_cell [expr {$count + 1}] [list memory_clock_root]]
+        lappend root_buffers [clock_delay_root clk_core $root_delay_cell [expr {$count + 1}] [list memory_clock_root_buffer]]
     } elseif {$lead > $lead_aim + $root_delay_step / 2} {
         set memory_driver [clock_delay_behind $memory_driver $root_delay_cell memory_clock_delay_[expr {$count + 1}]]
         lappend root_buffers $memory_driver

@@ -9,6 +9,7 @@ set scan_twins {
 set scan_chains 16
 set scan_core_chains 15
 set scan_band_um 20.0
+set scan_port_buffer sg13g2_buf_2
 
 # Net of a port, made if the RTL left the port unconnected
 proc scan_port_net {name} {
@@ -100,6 +101,32 @@ proc scan_first_stage {inst clock clocks} {
     return 0
 }
 
+# A buffer beside a scan port, between the port and the chain
+# The ports were buffered before the chains joined them, and every port that switches needs its own buffer.
+proc scan_port_buffer {port chain_net direction} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    set die [$block getDieArea]
+    set y [expr {$y < ([$die yMin] + [$die yMax]) / 2 ? $y + [flow_dbu 5.0] : $y - [flow_dbu 5.0]}]
+    set name [string map {[ "" ] ""} $port]_scan
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set net [odb::dbNet_create $block $name]
+    if {$direction eq "input"} {
+        [$buffer findITerm A] connect [$bterm getNet]
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $chain_net
+        [$buffer findITerm X] connect $net
+        $bterm connect $net
+    }
+    return $net
+}
+
 # Remove the tie cell of a net that nothing reads any more
 proc scan_drop_idle_tie {net} {
     if {[llength [$net getBTerms]]} return
@@ -185,8 +212,9 @@ proc scan_stitch {} {
             lappend members $safe
         }
 
-        # Connect the chain from its south pin to its north pin
-        set previous [scan_port_net "scan_in\[$k\]"]
+        # Connect the chain from its south pin to its north pin, each through a buffer
+        scan_port_net "scan_in\[$k\]"
+        set previous [scan_port_buffer "scan_in\[$k\]" "" input]
         foreach inst $members {
             [$inst findITerm SCD] connect $previous
             set previous [scan_pin_net $inst Q]
@@ -197,7 +225,7 @@ proc scan_stitch {} {
             $port disconnect
             scan_drop_idle_tie $output
         }
-        $port connect $previous
+        scan_port_buffer "scan_out\[$k\]" $previous output
         puts $report "$k $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
         incr k
     }
