@@ -4,3 +4,5 @@ r03,n/a,route,-0.428,-9.35,0.028,498,0,3959092,3419.04 x 2279.34,kit views as th
 r04,213004,eco,-0.197,-2.86,0.054,n/a,0,3975545,n/a,strong trunk buffers; placed WNS -0.310 ns from memory reads
 r05,191553,eco,-0.166,-2.39,0.052,531,0,3755886,3282.72 x 2188.62,memory lead modelled in placement; placed WNS +0.088 ns
 r06,185977,eco,-0.037,-0.12,0.080,85,0,3684355,3260.16 x 2173.50,scan_en bounded to the ring chain; placed WNS +0.126 ns
+r07,110241,eco,0.254,0.00,0.064,79,0,2261891,2580.00 x 1719.90,CELLS = 2; CI flow checks all pass
+r08,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2580.00 x 1719.90,port buffers on the chains; memory clock nets renamed; reset bound 20 ns
