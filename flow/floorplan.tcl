@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Size the core from the netlist
-# Flops count at the area of their scan twins, and placement repair adds a share on top.
+# Flops count at the area of their scan twins, and placement repair adds a share on top. At CELLS = 2 the cells
+# take 2.16 mm2 with scan and the six SRAMs 0.48 mm2, so the core is (2.16 x 1.05 + 0.48) / 0.62 = 4.43 mm2,
+# or 2,580 x 1,720 um at 3:2.
 set utilization 0.62
 set placement_growth 0.05
 set aspect 1.5
