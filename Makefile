@@ -122,3 +122,6 @@ picture:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Continuous integration and the whole sign-off
+include ci.mk

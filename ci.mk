@@ -1,0 +1,33 @@
+# Continuous integration and whole sign-off
+
+.PHONY: ci ci-function ci-model equiv equiv-bad signoff
+
+# Function checks of the sign-off: sources, bench, coverage and mutants
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+
+# Model self-check against independent arithmetic
+ci-model:
+	$(MAKE) -C tests/model check
+
+# The flow's last netlist against the RTL
+equiv: final
+	tools/equiv.sh $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages rtl/files.f build/equiv
+
+# What the README names as the test command
+ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv
+	@echo "ci: every check passed"
+
+# Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# The same proof on a copy of the netlist with one NAND gate turned into a NOR, which must fail
+equiv-bad: final
+	@mkdir -p build/equiv_bad
+	python3 -c "import sys; t = open(sys.argv[1]).read(); i = t.index(' sg13g2_nand2_1 '); open(sys.argv[2], 'w').write(t[:i] + ' sg13g2_nor2_1 ' + t[i + 16:])" \
+	    $(BUILD)/final/$(TOP).v build/equiv_bad/broken.v
+	@if tools/equiv.sh build/equiv_bad/broken.v $(BUILD)/synth/stages rtl/files.f build/equiv_bad/work; then \
+	    echo "equiv-bad: the broken netlist passed"; exit 1; \
+	fi
+	@echo "equiv-bad: the broken netlist failed, as it must"
