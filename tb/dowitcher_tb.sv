@@ -1810,6 +1810,8 @@ module dowitcher_tb;
     cfg_t first;
     cfg_t second;
     int index;
+    int unused_address [$];
+    bit [7:0] unused_data [$];
     note("pages: reset released mid-slot, short, long and early pages, a page dropped while tracking");
     cycle_limit = 140000;
     page_notes = 1;
@@ -1858,6 +1860,17 @@ module dowitcher_tb;
     write_register(48 + 24 + 3, 8'(traffic.range(30, 200)));
     write_register(ADDRESS_COMMIT, 0);
     write_register(48 * CELLS + 24, 8'(traffic.range(30, 200)));
+
+    // Unused addresses inside each cell's block leave it pending too
+    for (int c = 0; c < CELLS; c++) begin
+      unused_address.push_back(48 * c + 23);
+      unused_data.push_back(8'(traffic.bits32()));
+      for (int offset = 40; offset < 48; offset++) begin
+        unused_address.push_back(48 * c + offset);
+        unused_data.push_back(8'(traffic.bits32()));
+      end
+    end
+    write_registers(unused_address, unused_data);
     push_filler(0, SLOT_CHIPS - 1, 1);
     wait_slot(index);
     wait_cycles(TRACK_MARGIN + 100);
