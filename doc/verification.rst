@@ -116,7 +116,7 @@ Runs
      - R5
      - 0.6
    * - pages
-     - A core reset released in the middle of a slot followed by 864 chips with no marker, then pages of 863 and 865 chips and an early marker after 500 chips: no record for any of them, and three drops in the first record of the next good page. A page dropped while tracking is busy, with a commit pending, must not commit, and the next hand-over takes the commit.
+     - A core reset released in the middle of a slot followed by 864 chips with no marker, then pages of 863 and 865 chips and an early marker after 500 chips: no record for any of them, and three drops in the first record of the next good page. A page dropped while tracking is busy, with a commit pending, must not commit, and the next hand-over takes the commit. Writes to the unused addresses 48c + 23 and 48c + 40 to 48c + 47 of every cell below ``CELLS``, sent after the commit, must leave it pending.
      - R6, S3
      - 1.5
    * - fields
@@ -174,6 +174,100 @@ Every run also passes from a random start state (the simulator's
 ``+verilator+rand+reset+2``, as the gate runs use). The bench lowers both
 resets half a nanosecond after time 0, so that the asynchronous resets act
 before the first clock edge.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check draws its mutants with the seed that CI uses, and
+you can repeat it with ``signoff run signoff/dowitcher.toml --only mutants``.
+Six of the drawn mutants survived the runs above. The pages run now catches
+one of them. The other five change nothing that the specification or the
+interface guide states at the ports, so they are left as survivors, which the
+check's bars allow for. The check then catches 29 of the 30 mutants drawn over
+all modules (at least 26 needed) and 16 of the 20 in control logic (at least
+14 needed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - mutant
+     - signal
+     - change
+     - outcome
+   * - 24
+     - ``quad_sum`` of engine 1
+     - bit 2 of ``cycle`` stuck at 1 in ``cycle >= QUAD_FIRST``
+     - equivalent
+   * - 92
+     - ``commit_count`` of the sequencer
+     - loaded with 2 instead of 0 at a hand-over
+     - latency only
+   * - 93
+     - clock gate of the decisions of cell 1, slot 1
+     - ``dec_we`` stuck at 1 in the enable
+     - equivalent at the ports
+   * - 97
+     - ``ring_rotate`` of engine 1
+     - ``cycle >= 8`` stuck at 1
+     - equivalent at the ports
+   * - 99
+     - ``cell_register`` of the configuration registers
+     - ``addr_offset <= 39`` stuck at 1
+     - caught by pages
+   * - 109
+     - ``eng_copy`` of the sequencer
+     - held at 1 in ``S_UPDATE``
+     - equivalent at the ports
+
+Mutant 99 treats the offsets 40 to 47 of a cell's block as staged registers.
+A write there stores nothing, but it cancels a pending commit, which the
+interface guide forbids. The pages run writes these offsets between the
+commit and the hand-over, and the records of that slot then differ from the
+model.
+
+Mutant 24 changes only the comparison with ``QUAD_FIRST``, which is 152. Bit
+2 of 152 is 0, and the counts 148 to 151 already have bit 2 set, so the
+comparison gives the same result for all 256 counts. The sign-off's proof runs
+on the whole design and did not finish in its time, which is why the mutant
+is listed as a survivor and not as proved.
+
+Mutant 93 lets the decision word of cell 1, slot 1 load whenever ``dec_cell``
+is 1 and ``dec_slot`` is 1. The detector sets ``dec_slot`` at ``det_start``,
+while ``dec_cell`` keeps the last cell of the previous detection until cell 0
+of the new one is written. The extra loads therefore happen only during a
+detection into slot 1, and only into the word that the same detection writes
+with the final decisions of cell 1 when it ends. While the engines update the
+symbol with processing index q, that slot holds the symbol q - 2, and at a
+field start a symbol of the field before, which no regressor reads. Between detections ``dec_data`` does not change, so a reload
+stores the same word.
+
+Mutant 97 also enables the product ring's clock in the first eight cycles of
+an update, where the ring only rotates the sums of the previous update. The
+first diagonal of the pass shifts 16 new sums in at place 15 before any place
+is read, so the old sums never reach an output.
+
+Mutant 109 sets ``eng_copy`` on updates 1 to 7 of every period instead of
+update 7 alone, and each engine then writes its tap copy after each of those
+updates. The copy is read only by the stream window ahead of the next period
+and by the drain, which both follow update 7, so every stream still carries
+the copy of update 7.
+
+Mutant 92 shortens the wait after ``commit_request`` from four cycles to two.
+The commit still happens in the cycle after ``commit_request``, before the
+first cell is seeded, so the slot uses the same configuration. Every later
+step moves two cycles earlier, and with it every own record and the end of
+tracking (``slot_cycles`` is 95,315 instead of 95,317 in the workload run).
+The specification fixes no latency from a hand-over to a record, only the
+limit on ``slot_cycles``. A check that fails on this mutant would have to fix
+a latency that the specification leaves free.
+
+For these five mutants, the changed RTL file was copied outside the
+repository and all eleven runs were repeated on the simulator, with a monitor
+that hashed every output port in every cycle. For 24, 93, 97 and 109 the
+hashes equal those of the design in every run. For 92 every run still
+passes, and each record leaves two cycles earlier after its hand-over than on
+the design, with the same beats.
 
 What is not checked
 -------------------
