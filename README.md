@@ -39,7 +39,7 @@ sign-off command name its group. Run names refer to runs/runs.csv.
 | router DRC violations | none | 0 (flow) | r08, fa819ae |
 | standard cells | about 110,000 | 110,241 synthesized | r07, f65d1fa |
 | coverage of lines and branches | 90% | passes (sign-off coverage) | lead run, 1ac26ea |
-| mutants | 26 of 30 and 14 of 20 caught | passes, 6 survivors listed in doc/verification.rst | lead run, 1ac26ea |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20; the 5 survivors are explained in doc/verification.rst | mutant run, b7a0956 |
 | equivalence of the last netlist with the RTL | proved | EQUIVALENT (scan held off) | make equiv, 50563ea |
 | static IR drop | 3% per rail | open | |
 | DRC and LVS of the GDS | no marker | not run yet | |
