@@ -23,3 +23,13 @@ VIEW_COMMAND = env FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc FLOW_THREAD
 
 # Versions, for the run record
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version
+
+# Simulation of the layout checks, four states on 4 threads
+# FUNCTIONAL selects the plain models of the kit's memories. The netlist runs from unknown state with the cells' timing off.
+SIM_TOOL = poppy
+CHECK_THREADS ?= 4
+CHECK_RTL_SIM = $(SIM_TOOL) sim --threads $(CHECK_THREADS) --seed 1 +define+FUNCTIONAL
+CHECK_GATE_SIM = $(CHECK_RTL_SIM) -nospecify
+
+# Clock report and its broken case, one session a corner and mode
+CLOCK_COMMAND = env FLOW_BUILD=$(BUILD) $(PNR_TOOL) -threads $(CHECK_THREADS) -exit
