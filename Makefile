@@ -125,3 +125,96 @@ clean-flow:
 
 # Continuous integration and the whole sign-off
 include ci.mk
+
+# Checks of the final layout: scan shift, four states and clocks
+# They read the flow's final netlist, database and scan report as they stand, so run make final first.
+CHECK_BUILD := build/checks
+CHECK_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+CHECK_SIM_ENV = CHECK_RTL_SIM="$(CHECK_RTL_SIM)" CHECK_GATE_SIM="$(CHECK_GATE_SIM)" CHECK_CELL_MODELS="$(CHECK_CELL_MODELS)"
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow typical fast
+
+# Run the clock report on database $(1) into $(2), for modes $(3) and corners $(4), and print the summary
+define clock_sessions
+mkdir -p $(2); rm -f $(2)/figures.txt; status=0; \
+for mode in $(3); do \
+    for corner in $(4); do \
+        echo "check-clocks: $$mode at $$corner, log in $(2)/$${mode}_$$corner.log"; \
+        env CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DATABASE=$(1) CLOCK_OUT=$(2) \
+            $(CLOCK_COMMAND) scripts/clock_report.tcl > $(2)/$${mode}_$$corner.log 2>&1 || status=1; \
+        grep -E '^(PASS|FAIL) |^clocks: ' $(2)/$${mode}_$$corner.log || { echo "FAIL  no report, see the log"; status=1; }; \
+    done; \
+done; \
+echo "mode  corner  clock      regs  first latest   skew lead_lo lead_hi   slew verdict"; \
+cat $(2)/figures.txt; \
+exit $$status
+endef
+
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad
+
+check-scan:
+	$(CHECK_SIM_ENV) scripts/scan_shift_sim $(BUILD)/final/$(TOP).v $(BUILD)/reports/scan_chains.txt $(CHECK_BUILD)/scan
+
+# The same check on a copy of the netlist with the 700th flop of chain 4 cut out, which the trace and the shift of
+# chain 4 alone must catch
+check-scan-bad:
+	@mkdir -p $(CHECK_BUILD)/scan_bad
+	python3 scripts/scan_shift_sim_netlist.py cut $(BUILD)/final/$(TOP).v $(CHECK_BUILD)/scan_bad/cut.v --chain 4 --position 700
+	@if $(CHECK_SIM_ENV) scripts/scan_shift_sim $(CHECK_BUILD)/scan_bad/cut.v $(BUILD)/reports/scan_chains.txt \
+	    $(CHECK_BUILD)/scan_bad > $(CHECK_BUILD)/scan_bad/run.log 2>&1; then \
+	    echo "check-scan-bad: the cut chain passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_BUILD)/scan_bad/run.log
+	@grep -q '^FAIL  the netlist trace' $(CHECK_BUILD)/scan_bad/run.log && \
+	    grep -q '^FAIL  chain  4: ' $(CHECK_BUILD)/scan_bad/run.log && \
+	    [ "$$(grep -c '^FAIL  chain ' $(CHECK_BUILD)/scan_bad/run.log)" -eq 1 ] && \
+	    echo "check-scan-bad: failed on chain 4 alone, in the trace and the shift, as it must"
+
+check-four-state:
+	$(CHECK_SIM_ENV) scripts/four_state_sim $(BUILD)/final/$(TOP).v $(CHECK_BUILD)/four_state
+
+# Two broken inputs that must fail: the register behind m_rec_tvalid with its D pin open, and a record from below
+# with one unknown data bit
+check-four-state-bad:
+	@mkdir -p $(CHECK_BUILD)/four_state_bad
+	python3 scripts/four_state_sim_break.py $(BUILD)/final/$(TOP).v $(CHECK_BUILD)/four_state_bad/open.v --port m_rec_tvalid
+	@if $(CHECK_SIM_ENV) scripts/four_state_sim $(CHECK_BUILD)/four_state_bad/open.v $(CHECK_BUILD)/four_state_bad/open \
+	    > $(CHECK_BUILD)/four_state_bad/open.log 2>&1; then \
+	    echo "check-four-state-bad: the open pin passed"; exit 1; \
+	fi
+	@grep -m 3 'FAIL' $(CHECK_BUILD)/four_state_bad/open.log
+	@grep -q 'netlist: FAIL  m_rec_tvalid is unknown' $(CHECK_BUILD)/four_state_bad/open.log || \
+	    { echo "check-four-state-bad: the open pin failed, but not on m_rec_tvalid"; exit 1; }
+	@if $(CHECK_SIM_ENV) scripts/four_state_sim $(BUILD)/final/$(TOP).v $(CHECK_BUILD)/four_state_bad/unknown +x_data \
+	    > $(CHECK_BUILD)/four_state_bad/unknown.log 2>&1; then \
+	    echo "check-four-state-bad: the unknown data bit passed"; exit 1; \
+	fi
+	@grep -m 2 'FAIL' $(CHECK_BUILD)/four_state_bad/unknown.log
+	@grep -q 'rtl: FAIL  m_rec_tdata is unknown' $(CHECK_BUILD)/four_state_bad/unknown.log && \
+	    grep -q 'netlist: FAIL  m_rec_tdata is unknown' $(CHECK_BUILD)/four_state_bad/unknown.log && \
+	    echo "check-four-state-bad: failed on m_rec_tvalid and on m_rec_tdata, as it must"
+
+# The database is copied first, so that a new layout cannot change it between sessions.
+check-clocks:
+	@mkdir -p $(CHECK_BUILD)/clocks
+	cp $(BUILD)/final/$(TOP).odb $(CHECK_BUILD)/clocks/$(TOP).odb
+	@$(call clock_sessions,$(CHECK_BUILD)/clocks/$(TOP).odb,$(CHECK_BUILD)/clocks,$(CLOCK_MODES),$(CLOCK_CORNERS))
+
+# The report at slow on a copy of the database with one register on the clock port and one memory clock pin on a
+# register leaf, which must fail on skew, insertion delay and the memory lead
+check-clocks-bad:
+	@mkdir -p $(CHECK_BUILD)/clocks_bad
+	env CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb CLOCK_BROKEN_DATABASE=$(CHECK_BUILD)/clocks_bad/broken.odb \
+	    $(CLOCK_COMMAND) tests/cases/clock_tree_broken.tcl > $(CHECK_BUILD)/clocks_bad/broken.log 2>&1
+	@if ( $(call clock_sessions,$(CHECK_BUILD)/clocks_bad/broken.odb,$(CHECK_BUILD)/clocks_bad,func,slow) ) \
+	    > $(CHECK_BUILD)/clocks_bad/run.log 2>&1; then \
+	    echo "check-clocks-bad: the broken tree passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_BUILD)/clocks_bad/run.log
+	@grep -q '^FAIL  clk_core: skew over registers' $(CHECK_BUILD)/clocks_bad/run.log && \
+	    grep -q '^FAIL  clk_core: .* over the insertion delay limit' $(CHECK_BUILD)/clocks_bad/run.log && \
+	    grep -q '^FAIL  memory clock lead' $(CHECK_BUILD)/clocks_bad/run.log && \
+	    echo "check-clocks-bad: failed on skew, insertion delay and the memory lead, as it must"
