@@ -2,13 +2,12 @@ Dowitcher-CE layout checks
 ==========================
 
 The final layout of Dowitcher-CE is a flat netlist of about 110,000 cells with
-six SRAMs, 16 scan chains and two clock trees. The sign-off judges its timing,
-power and layout, but it does not shift the scan chains, look for unknown
-values at the ports or measure the clock trees against the specification's
-clock budget. The three checks below do that on the flow's final netlist,
-database and scan report. Each one prints its progress and a ``PASS`` or
-``FAIL`` line per item, and exits non-zero on any miss, on a missing input or
-on a line of a report that it cannot read.
+six SRAMs, 16 scan chains and two clock trees. The three checks below add to
+the sign-off. They shift the scan chains, look for unknown values at the
+ports, and measure the clock trees against the specification's clock budget,
+on the flow's final netlist, database and scan report. Each one prints its
+progress and a ``PASS`` or ``FAIL`` line per item, and exits non-zero on any
+miss, on a missing input or on a line of a report that it cannot read.
 
 Running the checks
 ------------------
@@ -26,13 +25,13 @@ it runs, so a new layout that lands during a run does not change it.
      - run time
    * - ``make check-scan``
      - ``build/flow/final/dowitcher.v``, ``build/flow/reports/scan_chains.txt``
-     - 10 s
+     - 5 s
    * - ``make check-four-state``
      - the RTL of ``rtl/files.f``, ``build/flow/final/dowitcher.v``
      - 15 s
    * - ``make check-clocks``
      - ``build/flow/final/dowitcher.odb``, ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - 90 s
+     - 45 s
 
 Every target has a ``-bad`` twin, which feeds the check a broken input and
 passes only if the check fails on exactly the fault that was put in. Run these
@@ -135,7 +134,8 @@ records of the copy below unchanged and in order, and deliver the 88 own
 records. The script then compares the record beats at the north port of the
 two runs, which must agree beat for beat. A netlist that is not built from
 the RTL under test fails there. The run stops after 200 findings, or 20,000
-core cycles past its limit, since unknown values slow the netlist down.
+core cycles past its limit of 150,000, since unknown values slow the netlist
+down.
 
 .. list-table:: Results on the current layout
    :header-rows: 1
