@@ -10,8 +10,11 @@ then refines the taps with one RLS engine per cell, backward through the first
 data field and forward through the second. It sends one tap record per cell
 and symbol north, merged with the records of the copy below.
 
-This document fixes the function, the arithmetic, the schedule, the floorplan
-and the clocking. The ports and registers are described in the interface
+The number of tracked cells is the top-level parameter ``CELLS`` (2 to 4).
+The first synthesis counted about 36,000 cells per tracked cell, so the
+block is built with ``CELLS`` = 2, nearest the planned size of about 110,000
+cells. This document fixes the function, the arithmetic, the schedule, the
+floorplan and the clocking. The ports and registers are described in the interface
 guide (Dowitcher-CE interface). The reference model in ``model/`` follows
 this document bit for bit.
 
@@ -381,15 +384,18 @@ Floorplan
 
 The die is a rectangle with a width to height ratio of 3:2 and long edges
 south and north. The core is sized for 62% utilization. Engines 0 and 1 lie in
-the west column (engine 0 south), engines 2 and 3 in the east column (engine
-2 south), with each engine's SRAM at a corner of the die, flush with the west
-or east edge and with the south or north edge, and its pins facing the
-horizontal midline. The four slot buffer SRAMs are stacked in the center
-column, the pins of each pair facing a shared channel, with a channel of
-about 130 um on each side for the chained buses. The chip port and the ring
-port lie in the south part of the center column and the record merge in the
-north part. A keep-out of 200 by 150 um, with no cells and no Metal1 to
-Metal4, lies off center in the east half, inside engine 2's region.
+the west column (engine 0 south), with each engine's SRAM at a corner of the
+die, flush with the west edge and with the south or north edge, and its pins
+facing the horizontal midline. With ``CELLS`` = 4, engines 2 and 3 take the
+east column in the same way; the block is built with ``CELLS`` = 2, and the
+east column then holds the center units that do not fit the center column.
+The four slot buffer SRAMs are stacked in the center column, the pins of
+each pair facing a shared channel, with a channel of about 130 um on each
+side for the chained buses. The chip port and the ring port lie in the south
+part of the center column and the record merge in the north part. A keep-out
+of 200 by 150 um, with no cells and no Metal1 to Metal4, lies off center in
+the east half. Its lower-left corner is at (1,950, 700) um on a die of 2,556
+by 1,704 um and moves with the die's width and height.
 
 South and north pins lie in the center section between the corner SRAMs,
 every north pin at the x and on the layer of its south pin. The west edge
