@@ -68,8 +68,35 @@ holds the table of runs and a record of each run that decided something.
 
 ## What is closed and what is open
 
-The block is not signed off: no whole sign-off run has given SIGNOFF PASS.
-Closed so far: the bench and its figures, coverage, mutants, the
-equivalence proof, and the layout flow through routing with timing met in
-both modes at both corners. Open items stand in signoff/pending with their
-figures.
+The block is not signed off: no whole sign-off run has given SIGNOFF PASS
+yet. `make ci` passes from a clean checkout in about 16 minutes (run r09).
+
+Closed, as far as it was run:
+
+- function: bench (eleven runs), coverage and mutants pass in the sign-off;
+  the reference model's self-check passes;
+- logic: crossings and structure pass in the sign-off on the final netlist,
+  and the final netlist is proved equal to the RTL (make equiv);
+- layout and timing: placement, macros, grid, routing, antenna, corners,
+  parasitics, slack (39 of 39 items), clocks and electrical pass in the
+  sign-off on run r08;
+- the project's own checks: floorplan and scan targets, scan shift through
+  all 16 chains, four-state simulation of the RTL and the final netlist, and
+  insertion delay, skew and SRAM clock lead at every corner and mode
+  (doc/checks.rst).
+
+Open:
+
+- a whole `signoff run` in one piece, and the groups not yet run on the
+  routed block: gatesim, size, equiv and rtl in the sign-off, power and IR
+  drop, DRC and LVS, rebuilt and goals;
+- the hand-off views against the routed block (port arcs and clock latency
+  within 5%) and the timing of two abutted instances from the models;
+- RTL freeze, which follows the whole sign-off run.
+
+The block is one hardened level, so there is no flat timing across a
+hierarchy to run.
+
+The locked limit `cells = 220000` is twice the requirements' figure of about
+110,000 cells; signoff/pending lists it, and the design keeps to the
+requirements' figure.
