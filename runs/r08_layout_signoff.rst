@@ -42,4 +42,9 @@ synchronizers, whose own reset trees stay timed against the clock.
      - 37 of 39
      - 39 of 39
 
-Not run: the function, logic and decks groups, power and IR drop.
+Power and IR drop were then run on the r08 database, with the workload run
+``test=workload,seed=1`` of the bench, since the configuration's ``test=workload`` names no run
+of it. Power came to 161.6 mW (32.9 mW of it in the clock network) and the static drop to
+0.049% (0.585 mV) against the limit of 3%, with both supplies fed over their TopMetal1 pins.
+
+Not run here: the function and logic groups.
