@@ -23,7 +23,7 @@ stage = "layout"
 reason = "scan flops are swapped in and the 16 chains are stitched after the floorplan; functional mode holds scan_en low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[crossing]]
 scheme = "other"
