@@ -41,7 +41,7 @@ sign-off command name its group. Run names refer to runs/runs.csv.
 | coverage of lines and branches | 90% | passes (sign-off coverage) | lead run, 1ac26ea |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20; the 5 survivors are explained in doc/verification.rst | mutant run, b7a0956 |
 | equivalence of the last netlist with the RTL | proved | EQUIVALENT (scan held off) | make equiv, 50563ea |
-| static IR drop | 3% per rail | open | |
+| static IR drop | 3% per rail | 0.049% (0.585 mV) at 161.6 mW (sign-off ir, workload run) | r08, 46a4ff4 |
 | DRC and LVS of the GDS | no marker | not run yet | |
 | models (Liberty at three corners, LEF) within 5% of the routed block | 5% | not run yet | |
 | two abutted instances timed from the models | setup and hold at slow and fast | not run yet | |
@@ -77,9 +77,9 @@ Closed, as far as it was run:
   the reference model's self-check passes;
 - logic: crossings and structure pass in the sign-off on the final netlist,
   and the final netlist is proved equal to the RTL (make equiv);
-- layout and timing: placement, macros, grid, routing, antenna, corners,
-  parasitics, slack (39 of 39 items), clocks and electrical pass in the
-  sign-off on run r08;
+- layout and timing: placement, macros, grid, routing, antenna, power, IR
+  drop, corners, parasitics, slack (39 of 39 items), clocks and electrical
+  pass in the sign-off on run r08;
 - the project's own checks: floorplan and scan targets, scan shift through
   all 16 chains, four-state simulation of the RTL and the final netlist, and
   insertion delay, skew and SRAM clock lead at every corner and mode
@@ -88,8 +88,8 @@ Closed, as far as it was run:
 Open:
 
 - a whole `signoff run` in one piece, and the groups not yet run on the
-  routed block: gatesim, size, equiv and rtl in the sign-off, power and IR
-  drop, DRC and LVS, rebuilt and goals;
+  routed block: gatesim, size, equiv and rtl in the sign-off, DRC and LVS,
+  rebuilt and goals;
 - the hand-off views against the routed block (port arcs and clock latency
   within 5%) and the timing of two abutted instances from the models;
 - RTL freeze, which follows the whole sign-off run.
