@@ -77,9 +77,10 @@ Closed, as far as it was run:
   the reference model's self-check passes;
 - logic: crossings and structure pass in the sign-off on the final netlist,
   and the final netlist is proved equal to the RTL (make equiv);
-- layout and timing: placement, macros, grid, routing, antenna, power, IR
-  drop, corners, parasitics, slack (39 of 39 items), clocks and electrical
-  pass in the sign-off on run r08;
+- layout and timing: placement, macros, grid, routing, antenna, corners,
+  parasitics, slack (39 of 39 items), clocks and electrical pass in the
+  sign-off on run r08, and its power and ir checks, run with the workload
+  named in full, measured 161.6 mW and 0.049% of drop;
 - the project's own checks: floorplan and scan targets, scan shift through
   all 16 chains, four-state simulation of the RTL and the final netlist, and
   insertion delay, skew and SRAM clock lead at every corner and mode
