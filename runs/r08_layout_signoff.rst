@@ -47,4 +47,7 @@ Power and IR drop were then run on the r08 database, with the workload run
 of it. Power came to 161.6 mW (32.9 mW of it in the clock network) and the static drop to
 0.049% (0.585 mV) against the limit of 3%, with both supplies fed over their TopMetal1 pins.
 
+DRC and LVS on the merged GDS passed (71 minutes on 8 threads), with the SRAMs as black
+boxes and density not checked.
+
 Not run here: the function and logic groups.
