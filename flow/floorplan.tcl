@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 
 # Keep-out for the chip's process monitor
 # It scales with the die from its place on the planned 2,556 x 1,704 um outline, and stays 2 um south of the
-# midline, inside engine 2's quarter.
+# midline, inside the south-east quarter.
 set keepout [list [expr {1950.0 * $die_width / 2556.0}] [expr {min(700.0 * $die_height / 1704.0, $die_height / 2 - 152.0)}]]
 lappend keepout [expr {[lindex $keepout 0] + 200.0}] [expr {[lindex $keepout 1] + 150.0}]
 lassign [lmap value $keepout { flow_dbu $value }] keep_x1 keep_y1 keep_x2 keep_y2

@@ -1,6 +1,6 @@
 # Floorplan regions
 
-# Region boxes in um: engine quadrants and the center column between the bus channels
+# Region boxes in um: the quarters of the west and east columns, and the center column between the bus channels
 proc regions_boxes {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -11,10 +11,10 @@ proc regions_boxes {} {
     set east [expr {[flow_um [[$slot getBBox] xMax]] + $::bus_channel_um}]
     set middle [expr {$height / 2}]
     return [list \
-        engine_0 [list 0 0 $west $middle] \
-        engine_1 [list 0 $middle $west $height] \
-        engine_2 [list $east 0 $width $middle] \
-        engine_3 [list $east $middle $width $height] \
+        west_south [list 0 0 $west $middle] \
+        west_north [list 0 $middle $west $height] \
+        east_south [list $east 0 $width $middle] \
+        east_north [list $east $middle $width $height] \
         center [list $west 0 $east $height]]
 }
 

@@ -14,7 +14,7 @@ threads, and every flow check of CI passes.
      - value
    * - utilization at placement
      - 61.7%
-   * - region density (engine quarters, center)
+   * - region density (west south, west north, east south, east north, center)
      - 0.576, 0.580, 0.580, 0.580, 0.567
    * - placed WNS at slow, func
      - +0.409 ns

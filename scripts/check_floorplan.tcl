@@ -122,7 +122,7 @@ if {$keepout ne ""} {
     set ky2 [um [$keepout yMax]]
     expect {abs($kx1 - 1950.0 * $width / 2556.0) < 0.01 && abs($ky1 - min(700.0 * $height / 1704.0, $middle - 152.0)) < 0.01} \
         [format "keep-out at (%.1f, %.1f) um, scaled from (1950, 700) and held south of the midline" $kx1 $ky1]
-    expect {$kx1 > $width / 2 && $ky2 < $middle && ($kx1 + $kx2) / 2 > $width * 0.6} "keep-out lies off center in the east half, in engine 2's quarter"
+    expect {$kx1 > $width / 2 && $ky2 < $middle && ($kx1 + $kx2) / 2 > $width * 0.6} "keep-out lies off center in the east half, in the south-east quarter"
     set inside 0
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
