@@ -42,7 +42,7 @@ sign-off command name its group. Run names refer to runs/runs.csv.
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20; the 5 survivors are explained in doc/verification.rst | mutant run, b7a0956 |
 | equivalence of the last netlist with the RTL | proved | EQUIVALENT (scan held off) | make equiv, 50563ea |
 | static IR drop | 3% per rail | 0.049% (0.585 mV) at 161.6 mW (sign-off ir, workload run) | r08, 46a4ff4 |
-| DRC and LVS of the GDS | no marker | not run yet | |
+| DRC and LVS of the GDS | no marker | pass (sign-off drc with the extra rules, and lvs; SRAMs as the kit's black boxes; density not run) | r08, 46a4ff4 |
 | models (Liberty at three corners, LEF) within 5% of the routed block | 5% | not run yet | |
 | two abutted instances timed from the models | setup and hold at slow and fast | not run yet | |
 
@@ -80,7 +80,8 @@ Closed, as far as it was run:
 - layout and timing: placement, macros, grid, routing, antenna, corners,
   parasitics, slack (39 of 39 items), clocks and electrical pass in the
   sign-off on run r08, and its power and ir checks, run with the workload
-  named in full, measured 161.6 mW and 0.049% of drop;
+  named in full, measured 161.6 mW and 0.049% of drop; drc (with the extra
+  rules, 71 minutes) and lvs pass on its GDS;
 - the project's own checks: floorplan and scan targets, scan shift through
   all 16 chains, four-state simulation of the RTL and the final netlist, and
   insertion delay, skew and SRAM clock lead at every corner and mode
@@ -89,8 +90,8 @@ Closed, as far as it was run:
 Open:
 
 - a whole `signoff run` in one piece, and the groups not yet run on the
-  routed block: gatesim, size, equiv and rtl in the sign-off, DRC and LVS,
-  rebuilt and goals;
+  routed block: gatesim, size, equiv and rtl in the sign-off, rebuilt and
+  goals;
 - the hand-off views against the routed block (port arcs and clock latency
   within 5%) and the timing of two abutted instances from the models;
 - RTL freeze, which follows the whole sign-off run.
