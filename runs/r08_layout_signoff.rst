@@ -51,3 +51,13 @@ DRC and LVS on the merged GDS passed (71 minutes on 8 threads), with the SRAMs a
 boxes and density not checked.
 
 Not run here: the function and logic groups.
+
+DRC and LVS were then run on the GDS of the same database (``--only
+drc,lvs``). Both passed: the kit's deck ran 862 KLayout rules, with the extra
+rules, and found no marker in 71 minutes; LVS found no open, short or port
+fault, with the kit's SRAMs compared at their pins as black boxes. The
+density rules were not run. Excerpt of the report::
+
+    drc  pass  gds/wires: 0 shapes of the database are missing from the GDS
+    drc  pass  deck: ran 862 KLayout rules
+    lvs  pass  gds/macros, macro/RM_IHPSG13_1P_256x48_c2_bm_bist, macro/RM_IHPSG13_2P_256x32_c2_bm_bist, opens
