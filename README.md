@@ -40,7 +40,7 @@ sign-off command name its group. Run names refer to runs/runs.csv.
 | standard cells | about 110,000 | 110,241 synthesized | r07, f65d1fa |
 | coverage of lines and branches | 90% | passes (sign-off coverage) | lead run, 1ac26ea |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20; the 5 survivors are explained in doc/verification.rst | mutant run, b7a0956 |
-| equivalence of the last netlist with the RTL | proved | EQUIVALENT (scan held off) | make equiv, 50563ea |
+| equivalence of the last netlist with the RTL | proved | EQUIVALENT (scan held off); sign-off equiv and rtl pass | make equiv, 50563ea; r10, 46a4ff4 |
 | static IR drop | 3% per rail | 0.049% (0.585 mV) at 161.6 mW (sign-off ir, workload run) | r08, 46a4ff4 |
 | DRC and LVS of the GDS | no marker | pass (sign-off drc with the extra rules, and lvs; SRAMs as the kit's black boxes; density not run) | r08, 46a4ff4 |
 | models (Liberty at three corners, LEF) within 5% of the routed block | 5% | not run yet | |
@@ -75,8 +75,9 @@ Closed, as far as it was run:
 
 - function: bench (eleven runs), coverage and mutants pass in the sign-off;
   the reference model's self-check passes;
-- logic: crossings and structure pass in the sign-off on the final netlist,
-  and the final netlist is proved equal to the RTL (make equiv);
+- logic: crossings, structure, size, equiv, rtl and gatesim pass in the
+  sign-off on the final netlist (run r10), and make equiv proves the final
+  netlist equal to the RTL;
 - layout and timing: placement, macros, grid, routing, antenna, corners,
   parasitics, slack (39 of 39 items), clocks and electrical pass in the
   sign-off on run r08, and its power and ir checks, run with the workload
@@ -89,9 +90,8 @@ Closed, as far as it was run:
 
 Open:
 
-- a whole `signoff run` in one piece, and the groups not yet run on the
-  routed block: gatesim, size, equiv and rtl in the sign-off, rebuilt and
-  goals;
+- a whole `signoff run` in one piece: every group has passed in some run on
+  this layout (r08, r09, r10), but not yet all in one run;
 - the hand-off views against the routed block (port arcs and clock latency
   within 5%) and the timing of two abutted instances from the models;
 - RTL freeze, which follows the whole sign-off run.
