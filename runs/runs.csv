@@ -6,3 +6,4 @@ r05,191553,eco,-0.166,-2.39,0.052,531,0,3755886,3282.72 x 2188.62,memory lead mo
 r06,185977,eco,-0.037,-0.12,0.080,85,0,3684355,3260.16 x 2173.50,scan_en bounded to the ring chain; placed WNS +0.126 ns
 r07,110241,eco,0.254,0.00,0.064,79,0,2261891,2580.00 x 1719.90,CELLS = 2; CI flow checks all pass
 r08,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2580.00 x 1719.90,port buffers on the chains; memory clock nets renamed; reset bound 20 ns
+r09,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2580.00 x 1719.90,CI from a clean checkout; figures equal r08
