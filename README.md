@@ -31,9 +31,9 @@ sign-off command name its group. Run names refer to runs/runs.csv.
 | clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.252 ns, hold +0.077 ns (flow, after ECO) | r08, fa819ae |
 | setup and hold in func and shift at slow and fast | no negative slack | 39 of 39 slack items pass (sign-off slack group) | r08, fa819ae |
 | throughput | at most 110,592 cycles a slot | 95,317 cycles (bench workload, FIGURE slot_cycles) | bench, 1ac26ea |
-| clock insertion delay at every flop, slow | at most 2.7 ns | 2.074 ns largest (flow, clock tree) | r08, fa819ae |
-| clock skew over registers | at most 0.6 ns | 0.113 ns spread at slow, 0.169 ns at fast (flow) | r08, fa819ae |
-| SRAM clock lead, slow | 0.6 to 0.9 ns ahead of the mean register clock | 0.711 to 0.717 ns (flow) | r08, fa819ae |
+| clock insertion delay at every flop, slow | at most 2.7 ns | 2.693 ns with the kit's maximum extraction rules (make check-clocks), 2.149 ns with the flow's rules; the first leaves only 7 ps | r09, f8bd791 |
+| clock skew over registers | at most 0.6 ns | 0.384 ns at slow (make check-clocks) | r09, f8bd791 |
+| SRAM clock lead, slow | 0.6 to 0.9 ns ahead of the mean register clock | 0.621 to 0.792 ns (make check-clocks) | r09, f8bd791 |
 | utilization | 62% | 61.5% placed (flow) | r08, fa819ae |
 | outline | rectangle, 3:2, long edges south and north | 2,580.00 x 1,719.90 um | r08, fa819ae |
 | router DRC violations | none | 0 (flow) | r08, fa819ae |
