@@ -218,3 +218,67 @@ check-clocks-bad:
 	    grep -q '^FAIL  clk_core: .* over the insertion delay limit' $(CHECK_BUILD)/clocks_bad/run.log && \
 	    grep -q '^FAIL  memory clock lead' $(CHECK_BUILD)/clocks_bad/run.log && \
 	    echo "check-clocks-bad: failed on skew, insertion delay and the memory lead, as it must"
+
+# Hand-off views against the routed block, and two abutted copies timed from the views
+# Each corner has a session for the block and one for its model, and the abutment is timed at slow and fast.
+VIEW_CHECK_COMMAND = sta -no_init -exit
+VIEW_CORNERS := slow typical fast
+ABUT_CORNERS := slow fast
+
+.PHONY: check-views check-views-bad check-abutment check-abutment-bad
+
+check-views: views
+	@mkdir -p $(CHECK_BUILD)/views; status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    for side in block model; do \
+	        echo "check-views: $$side at $$corner, log in $(CHECK_BUILD)/views/$${side}_$$corner.log"; \
+	        env VIEW_CORNER=$$corner VIEW_SIDE=$$side VIEW_DIR=$(BUILD)/views VIEW_OUT=$(CHECK_BUILD)/views \
+	            $(VIEW_CHECK_COMMAND) scripts/check_views.tcl > $(CHECK_BUILD)/views/$${side}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	    grep -E '^(PASS|FAIL) ' $(CHECK_BUILD)/views/model_$$corner.log || { echo "FAIL  no result at $$corner, see the logs"; status=1; }; \
+	done; \
+	exit $$status
+
+# The model check on a slow model whose clock-to-output arcs of m_chip_tvalid are 10% longer, which must fail on
+# that port alone
+check-views-bad: check-views
+	@mkdir -p $(CHECK_BUILD)/views_bad
+	python3 tests/cases/model_broken.py $(BUILD)/views/$(TOP)_slow.lib $(CHECK_BUILD)/views_bad/$(TOP)_slow.lib \
+	    --pin m_chip_tvalid --timing-type rising_edge --scale 1.1
+	@ln -sfn $(abspath $(BUILD)/views/$(TOP).v) $(CHECK_BUILD)/views_bad/$(TOP).v
+	@cp $(CHECK_BUILD)/views/block_slow.txt $(CHECK_BUILD)/views_bad/block_slow.txt
+	@if env VIEW_CORNER=slow VIEW_SIDE=model VIEW_DIR=$(CHECK_BUILD)/views_bad VIEW_OUT=$(CHECK_BUILD)/views_bad \
+	    $(VIEW_CHECK_COMMAND) scripts/check_views.tcl > $(CHECK_BUILD)/views_bad/model_slow.log 2>&1; then \
+	    echo "check-views-bad: the broken model passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_BUILD)/views_bad/model_slow.log
+	@[ "$$(grep -c '^FAIL' $(CHECK_BUILD)/views_bad/model_slow.log)" -eq 2 ] && \
+	    grep -q '^FAIL  output_late m_chip_tvalid at slow' $(CHECK_BUILD)/views_bad/model_slow.log && \
+	    grep -q '^FAIL  output_early m_chip_tvalid at slow' $(CHECK_BUILD)/views_bad/model_slow.log && \
+	    echo "check-views-bad: failed on m_chip_tvalid alone, as it must"
+
+check-abutment: views
+	@mkdir -p $(CHECK_BUILD)/abutment; status=0; \
+	for corner in $(ABUT_CORNERS); do \
+	    echo "check-abutment: two copies at $$corner, log in $(CHECK_BUILD)/abutment/$$corner.log"; \
+	    env ABUT_CORNER=$$corner ABUT_LIBRARY=$(BUILD)/views/$(TOP)_$$corner.lib ABUT_NETLIST=$(BUILD)/views/$(TOP).v \
+	        ABUT_OUT=$(CHECK_BUILD)/abutment $(VIEW_CHECK_COMMAND) scripts/check_abutment.tcl \
+	        > $(CHECK_BUILD)/abutment/$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(CHECK_BUILD)/abutment/$$corner.log || { echo "FAIL  no result at $$corner, see the log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The abutment at fast with a model whose hold arcs of s_chip_tvalid are 1 ns longer, which must fail on that link
+check-abutment-bad: views
+	@mkdir -p $(CHECK_BUILD)/abutment_bad
+	python3 tests/cases/model_broken.py $(BUILD)/views/$(TOP)_fast.lib $(CHECK_BUILD)/abutment_bad/$(TOP)_fast.lib \
+	    --pin s_chip_tvalid --timing-type hold_rising --add 1.0
+	@if env ABUT_CORNER=fast ABUT_LIBRARY=$(CHECK_BUILD)/abutment_bad/$(TOP)_fast.lib ABUT_NETLIST=$(BUILD)/views/$(TOP).v \
+	    ABUT_OUT=$(CHECK_BUILD)/abutment_bad $(VIEW_CHECK_COMMAND) scripts/check_abutment.tcl \
+	    > $(CHECK_BUILD)/abutment_bad/fast.log 2>&1; then \
+	    echo "check-abutment-bad: the broken model passed"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_BUILD)/abutment_bad/fast.log
+	@[ "$$(grep -c '^FAIL' $(CHECK_BUILD)/abutment_bad/fast.log)" -eq 1 ] && \
+	    grep -q '^FAIL  hold from m_chip_tvalid to s_chip_tvalid at fast' $(CHECK_BUILD)/abutment_bad/fast.log && \
+	    echo "check-abutment-bad: failed on the hold of s_chip_tvalid alone, as it must"

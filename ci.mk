@@ -15,12 +15,13 @@ equiv: final
 	tools/equiv.sh $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages rtl/files.f build/equiv
 
 # What the README names as the test command
-ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks
+ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
+    check-views check-views-bad check-abutment check-abutment-bad
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
 signoff: final views
-	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks
+	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks check-views check-abutment
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # The same proof on a copy of the netlist with one NAND gate turned into a NOR, which must fail
