@@ -36,8 +36,10 @@ CTS_INPUTS = $(BUILD)/placed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/cts.tcl flo
 ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(BUILD)/route.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
 FINAL_INPUTS = $(BUILD)/eco.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
+SIGNOFF_PARASITICS := build/signoff/parasitics
+PARASITICS_INPUTS = $(BUILD)/final/$(TOP).def $(SIGNOFF_CONFIG)
 VIEWS_INPUTS = $(BUILD)/final/$(TOP).odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
-    $(FLOW_LIBRARY) flow/views.tcl
+    $(FLOW_LIBRARY) flow/views.tcl $(wildcard $(SIGNOFF_PARASITICS)/parasitics/*.spef)
 
 # Run a stage unless the hash of its command and inputs matches the one of its last good run
 # $(1) stage, $(2) inputs, $(3) command, $(4) output that must exist
@@ -60,9 +62,14 @@ define run_stage
 endef
 
 # Views of each corner come from a session of their own, so that no corner's delays reach another's model.
-VIEWS_COMMAND = for corner in slow typical fast; do env VIEW_CORNER=$$corner $(VIEW_COMMAND) flow/views.tcl || exit 1; done
+VIEWS_COMMAND = for corner in slow typical fast; do \
+    env VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics $(VIEW_COMMAND) flow/views.tcl || exit 1; done
 
-.PHONY: synth floorplan place cts route eco final views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
+# The sign-off's extraction of the final layout, which the views are timed from
+# It reads the layout that the sign-off configuration names, so it follows the default build folder.
+PARASITICS_COMMAND = signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
+
+.PHONY: synth floorplan place cts route eco final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
@@ -87,7 +94,10 @@ final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)
 	$(call run_stage,gds,$(BUILD)/final/$(TOP).def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final/$(TOP).gds)
 
-views: final
+parasitics: final
+	$(call run_stage,parasitics,$(PARASITICS_INPUTS),$(PARASITICS_COMMAND),$(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef)
+
+views: parasitics
 	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
 
 # What CI runs: the full flow through detailed routing and its timing ECO, then the checks of its reports

@@ -12,11 +12,12 @@ rename ::sta::set_driving_cell {}
 rename ::sta::constraints_set_driving_cell ::sta::set_driving_cell
 file mkdir $build_dir/views
 
-# Time the model from the parasitics as written
-# The extractor's own values give the model a clock tree 0.1 ns longer than a timer that reads the SPEF.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/views/${design_top}_$corner.spef
-read_spef $build_dir/views/${design_top}_$corner.spef
+# Time the model from the sign-off's parasitics of the corner, which go out with it
+# The flow's own extraction put some scan port arcs 6% away from the signed-off timing.
+set spef_names {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set spef $build_dir/views/${design_top}_$corner.spef
+file copy -force $::env(VIEW_SPEF_DIR)/[dict get $spef_names $corner].spef $spef
+read_spef $spef
 write_timing_model -corner $corner -library_name ${design_top}_$corner $build_dir/views/${design_top}_$corner.lib
 flow_note "views: timing model and parasitics at $corner"
 

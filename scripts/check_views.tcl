@@ -149,7 +149,7 @@ proc view_block_latency {clock} {
     list [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]
 }
 
-# Clock tree delays of the model at zero input slew: the first entry of each table
+# Clock tree delays of the model at zero input slew, from the rising edge that clocks every register
 proc view_model_latency {library clock} {
     set channel [open $library]
     set text [read $channel]
@@ -162,13 +162,11 @@ proc view_model_latency {library clock} {
     foreach kind {min_clock_tree_path max_clock_tree_path} {
         set at [string first "timing_type : $kind;" $group]
         if {$at < 0} { error "no $kind at $clock in $library" }
-        set values {}
-        foreach table {cell_rise cell_fall} {
-            set table_at [string first $table $group $at]
-            if {![regexp -start $table_at {values\("([-0-9.e]+)} $group -> value]} { error "no $table of $kind at $clock" }
-            lappend values $value
+        set table_at [string first cell_rise $group $at]
+        if {$table_at < 0 || ![regexp -start $table_at {values\("([-0-9.e]+)} $group -> value]} {
+            error "no cell_rise of $kind at $clock in $library"
         }
-        lappend found [expr {$kind eq "min_clock_tree_path" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+        lappend found $value
     }
     return $found
 }
@@ -184,9 +182,12 @@ if {$side eq "block"} {
     foreach memory $memories { read_liberty [kit_view lib ${memory}_$memory_suffix.lib] }
     read_verilog $netlist
     link_design $design_top
-    read_spef $view_dir/${design_top}_$corner.spef
+    # VIEW_SPEF names other parasitics of the block, such as the sign-off's own extraction.
+    set spef $view_dir/${design_top}_$corner.spef
+    if {[info exists ::env(VIEW_SPEF)]} { set spef $::env(VIEW_SPEF) }
+    read_spef $spef
     view_constrain
-    puts "views: block at $corner, parasitics from ${design_top}_$corner.spef"
+    puts "views: block at $corner, parasitics from $spef"
 
     # Clock latency as a Liberty table gives it, without on-chip variation
     set figures {}
