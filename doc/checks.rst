@@ -2,12 +2,13 @@ Dowitcher-CE layout checks
 ==========================
 
 The final layout of Dowitcher-CE is a flat netlist of about 110,000 cells with
-six SRAMs, 16 scan chains and two clock trees. The three checks below add to
-the sign-off. They shift the scan chains, look for unknown values at the
-ports, and measure the clock trees against the specification's clock budget,
-on the flow's final netlist, database and scan report. Each one prints its
-progress and a ``PASS`` or ``FAIL`` line per item, and exits non-zero on any
-miss, on a missing input or on a line of a report that it cannot read.
+six SRAMs, 16 scan chains and two clock trees. The checks below add to the
+sign-off. They shift the scan chains, look for unknown values at the ports,
+measure the clock trees against the specification's clock budget, compare the
+hand-off timing models with the routed block, and time two abutted copies
+from those models. Each one prints its progress and a ``PASS`` or ``FAIL``
+line per item, and exits non-zero on any miss, on a missing input or on a
+line of a report that it cannot read.
 
 Running the checks
 ------------------
@@ -32,6 +33,12 @@ it runs, so a new layout that lands during a run does not change it.
    * - ``make check-clocks``
      - ``build/flow/final/dowitcher.odb``, ``constraints/func.sdc``, ``constraints/shift.sdc``
      - 45 s
+   * - ``make check-views``
+     - the views in ``build/flow/views/``: netlist, SPEF and Liberty of each corner
+     - 3 min
+   * - ``make check-abutment``
+     - the views' netlist and the Liberty at slow and fast
+     - 5 s
 
 Every target has a ``-bad`` twin, which feeds the check a broken input and
 passes only if the check fails on exactly the fault that was put in. Run these
@@ -277,13 +284,157 @@ another behind 20 small buffers, and one SRAM clock pin is moved onto a
 register leaf. The report at slow in ``func`` must fail on insertion delay,
 on skew and on the memory lead.
 
+Hand-off views
+--------------
+
+``scripts/check_views.tcl`` compares each corner's Liberty model with the
+routed block that it was written from. ``make views`` writes the models from
+the final database and the sign-off's SPEF of the corner (``make
+parasitics``), one corner a session, and without the driver that the
+constraints give the inputs. The check then runs two timer sessions a corner
+under the same constraints. Both clocks are propagated, every port has a zero
+delay against its clock, the clocks have no uncertainty, the inputs have no
+driver, every output has the specification's 10 fF load, and the functional
+mode's 5% on-chip variation applies. The first session times the block's
+netlist with the SPEF, the second a wrapper that holds the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ports
+     - read as
+   * - setup and hold
+     - every input but the clocks, ``test_mode`` and ``scan_en`` (130 and 128)
+     - the period less the setup slack, and the negative of the hold slack
+   * - latest and earliest clock to output
+     - every output (128 each)
+     - the period less the setup slack, and the hold slack
+   * - clock latency
+     - ``clk_core``, ``clk_ring``
+     - least and most rising arrival at the registers and SRAM clock pins, without
+       on-chip variation, against the model's ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` at zero input slew
+
+A figure passes within 5% of the block's, and a figure under 0.1 ns within
+5 ps, because a share of a figure near zero is only rounding. A figure that
+only one side has fails. There is no hold from the resets on either side,
+since the functional constraints declare their assertion asynchronous.
+
+.. list-table:: Results on the current layout
+   :header-rows: 1
+
+   * - corner
+     - figures
+     - largest difference
+     - clock latency of clk_core, block and model (ns)
+   * - slow
+     - 518
+     - 0.36% (setup of ``rst_ring_n``)
+     - 1.023 to 1.759, and 1.023 to 1.760
+   * - typical
+     - 518
+     - 0.13% (setup of ``rst_core_n``)
+     - 0.648 to 1.163, and 0.648 to 1.165
+   * - fast
+     - 518
+     - 0.13% (latest clock to ``m_rec_tdata[62]``)
+     - 0.442 to 0.824, and 0.442 to 0.833
+
+Timed from the flow's own extraction instead of the sign-off's, the same
+layout reads up to 7.6% differently at some scan ports, which is why the
+models are written from the sign-off's parasitics. A model written with the
+constraints' input driver carried that driver in every clock arc and missed
+by up to 1 ns.
+
+``make check-views-bad`` lengthens the clock-to-output arcs of
+``m_chip_tvalid`` by 10% in a copy of the slow model. The check must fail on
+that port's two output figures and on nothing else.
+
+Abutment
+--------
+
+``scripts/check_abutment.tcl`` builds a column of two copies from the views'
+netlist ports and times it from one Liberty model. The lower copy's north
+outputs drive the upper copy's south inputs, the upper copy's
+``s_rec_tready`` drives the lower copy's ``m_rec_tready``, and the clocks,
+resets and test controls are shared. Both copies take their clock at the same
+edge, so the uncertainty of the specification (180 ps for setup and 50 ps
+for hold on ``clk_core``, 1 ns on ``clk_ring``) stands for the chip's skew
+between them. The functional mode's 5% on-chip variation applies, and
+``test_mode`` and ``scan_en`` are held at 0. The scan links are timed at the
+functional period, which is harder than shift. Every one of the 128 links
+must have a timed path, with no negative setup or hold slack.
+
+.. list-table:: Worst slack of each link on the current layout, in ns
+   :header-rows: 1
+
+   * - link
+     - bits
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``m_chip_tdata`` to ``s_chip_tdata``
+     - 32
+     - 2.277
+     - 1.550
+     - 4.623
+     - 0.556
+   * - ``m_chip_tid``, ``m_chip_tuser``, ``m_chip_tvalid``
+     - 4
+     - 2.636
+     - 2.201
+     - 4.742
+     - 0.734
+   * - ``m_rec_tdata`` to ``s_rec_tdata``
+     - 64
+     - 3.273
+     - 1.289
+     - 4.949
+     - 0.425
+   * - ``m_rec_tlast``, ``m_rec_tvalid``
+     - 2
+     - 3.568
+     - 1.491
+     - 5.045
+     - 0.511
+   * - ``s_rec_tready`` to ``m_rec_tready``
+     - 1
+     - 1.427
+     - 2.310
+     - 4.238
+     - 0.799
+   * - ``ring_out_*`` to ``ring_in_*``
+     - 9
+     - 31.763
+     - 4.720
+     - 36.087
+     - 1.265
+   * - ``scan_out`` to ``scan_in``
+     - 16
+     - 2.281
+     - 1.210
+     - 4.635
+     - 0.423
+
+The smallest margins are 1.427 ns of setup at slow, on the record stream's
+ready, and 0.423 ns of hold at fast, on the scan chains. They bound the
+clock skew that the chip may leave between two abutted copies.
+
+``make check-abutment-bad`` adds 1 ns to the hold arcs of ``s_chip_tvalid``
+in a copy of the fast model. The check must fail on the hold of that link
+alone.
+
 Layout checked
 --------------
 
 The figures above come from the layout built at 23:52 UTC on 23 December 2026,
 when the last commit was ``dc0e21d``. The checks ran at commit ``5849222``,
 which has the same RTL. The final netlist's SHA-256 begins ``e13adc00e1f0``,
-the database's ``00bb4441d0e1`` and the scan report's ``a9ce46064d9e``.
+the database's ``00bb4441d0e1`` and the scan report's ``a9ce46064d9e``. The
+view and abutment checks ran on the same layout at commit ``1c7eb1d``, with
+the sign-off's parasitics of run r11.
 
 What is not checked
 -------------------

@@ -32,11 +32,24 @@ Timing
 The south inputs and north outputs of the core clock are budgeted at 2.2 ns
 of the 6.1035 ns period, counted from the mean clock arrival at the port
 registers, and the ring ports at 16 ns of 40 ns. Because a neighbour's output
-register drives the next copy's input register directly, two abutted copies
-meet setup when their clock arrivals differ by less than the period less the
-two budgets and the wire. The Liberty models of the block give the port arcs
-and the clock latency at the slow, typical and fast corners; time the column
-from them.
+register drives the next copy's input register directly, time the column from
+the Liberty models of the block, which give the port arcs and the clock
+latency at the slow, typical and fast corners.
+
+Time the models with propagated clocks. With an ideal clock the timer takes
+each model's clock tree delay out of its arcs, as it would for a tree that is
+not built yet. Apply your on-chip variation to the models as to any cell. The
+models carry no input driver of their own, so set the drivers of your nets as
+usual.
+
+Two abutted copies timed from the models, with both clock pins on one edge
+and the specification's uncertainty, leave at least 1.427 ns of setup at slow
+(``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
+0.423 ns of hold at fast (the scan chains). The skew that the chip allows
+between the clock pins of two abutted copies must stay inside these margins.
+The model of each copy gives its clock latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk_core`` and ``clk_ring``: at slow, 1.02 to
+1.76 ns for ``clk_core``.
 
 Programming
 -----------
@@ -60,7 +73,30 @@ counts them in the header of its next record.
 Hand-off views
 --------------
 
-``make views`` writes the LEF, the Liberty models at the slow, typical and
-fast corners, the netlist, the SPEF and the SDC into the flow's views folder,
-and ``make final`` writes the GDS. The pin order is the order of the ports in
-the LEF.
+``make views`` writes the views of the final layout into the flow's views
+folder, and ``make final`` writes the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``final/dowitcher.gds``
+   * - abstract
+     - ``views/dowitcher.lef``
+   * - timing models
+     - ``views/dowitcher_slow.lib``, ``views/dowitcher_typical.lib``, ``views/dowitcher_fast.lib``
+   * - netlist
+     - ``views/dowitcher.v``, without fill cells
+   * - parasitics
+     - ``views/dowitcher_slow.spef``, ``views/dowitcher_typical.spef``, ``views/dowitcher_fast.spef``
+   * - constraints
+     - ``views/dowitcher.sdc``, the functional mode as the flow read it, without the input drivers
+   * - sign-off configuration
+     - ``signoff/dowitcher.toml`` with ``signoff/dowitcher.limits.toml``
+
+The pin order is the order of the ports in the LEF. The models are written
+from the sign-off's parasitics of each corner, one corner a session, so that
+no corner's delays reach another's model. Their port arcs and clock latency
+lie within 0.4% of the routed block's timing (``make check-views``).
