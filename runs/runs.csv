@@ -5,5 +5,8 @@ r04,213004,eco,-0.197,-2.86,0.054,n/a,0,3975545,n/a,strong trunk buffers; placed
 r05,191553,eco,-0.166,-2.39,0.052,531,0,3755886,3282.72 x 2188.62,memory lead modelled in placement; placed WNS +0.088 ns
 r06,185977,eco,-0.037,-0.12,0.080,85,0,3684355,3260.16 x 2173.50,scan_en bounded to the ring chain; placed WNS +0.126 ns
 r07,110241,eco,0.254,0.00,0.064,79,0,2261891,2580.00 x 1719.90,CELLS = 2; CI flow checks all pass
-r08,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2580.00 x 1719.90,port buffers on the chains; memory clock nets renamed; reset bound 20 ns
-r09,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2580.00 x 1719.90,CI from a clean checkout; figures equal r08
+r08,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2585.28 x 1723.68,port buffers on the chains; memory clock nets renamed; reset bound 20 ns
+r09,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2585.28 x 1723.68,CI from a clean checkout; figures equal r08
+r11,110241,signoff,0.096,0.00,0.085,n/a,0,2337820,2585.28 x 1723.68,whole sign-off at 5da2e96: SIGNOFF PASS; figures from the sign-off
+r12,110241,views,n/a,n/a,n/a,n/a,n/a,n/a,2585.28 x 1723.68,views within 0.4% of the block at every corner; two abutted copies meet setup and hold
+r13,110241,eco,0.306,0.00,0.080,n/a,0,2339705,2614.08 x 1742.58,trial at the freeze outline: 61.8% utilization; insertion delay 2.966 ns at slow
