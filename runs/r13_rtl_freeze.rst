@@ -57,9 +57,13 @@ extraction rules, and the last buffer of the gate's own subtree took 0.348 ns.
 In the current layout the latest register sits behind the gate
 ``u_remodulator.u_first_gate``, also seven buffers from the port, whose output
 rises at 1.804 ns, and the register at 2.665 ns.
-The memory clock lead rose to 0.974 ns with the register tree. The current
+The gate drives only 48 registers, the remodulator's second regressor
+copy, but they lie 704 by 503 um apart in the trial (614 by 484 um in the
+current layout), so its own subtree is long however the gate is placed. The
+memory clock lead rose to 0.974 ns with the register tree. The current
 layout is therefore kept for this sign-off, and the freeze outline waits for
-a clock tree that reaches the remodulator's gates with fewer buffers.
+a clock tree that reaches the remodulator's gates earlier, or a clock gate
+for each group of those registers.
 signoff/pending lists the utilization until then. The trial's cells took
 2,339,705 um2, so it came to 61.8%.
 

@@ -91,8 +91,9 @@ Open:
   The floorplan sized the die with 5% for the clock tree and repairs, which
   added 7.8%. A trial at the freeze outline of 2,614.08 x 1,742.58 um came
   to 61.8%, but its clock tree reached 2.966 ns of insertion delay at slow
-  against 2.7 ns, so the current layout stays until the tree reaches the
-  remodulator's clock gates with fewer buffers. signoff/pending lists it.
+  against 2.7 ns, through a clock gate whose 48 registers lie 704 by 503 um
+  apart. The current layout stays until the tree reaches those gates
+  earlier. signoff/pending lists it.
 - The insertion delay clears its limit by only 7 ps at slow with the kit's
   maximum extraction rules.
 - The locked limit `cells = 220000` is twice the requirements' figure of
