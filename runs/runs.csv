@@ -10,3 +10,4 @@ r09,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2585.28 x 1723.68,CI from a clean chec
 r11,110241,signoff,0.096,0.00,0.085,n/a,0,2337820,2585.28 x 1723.68,whole sign-off at 5da2e96: SIGNOFF PASS; figures from the sign-off
 r12,110241,views,n/a,n/a,n/a,n/a,n/a,n/a,2585.28 x 1723.68,views within 0.4% of the block at every corner; two abutted copies meet setup and hold
 r13,110241,eco,0.306,0.00,0.080,n/a,0,2339705,2614.08 x 1742.58,trial at the freeze outline: 61.8% utilization; insertion delay 2.966 ns at slow
+r14,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2585.28 x 1723.68,CI from a clean checkout at 33903ee with the view and abutment checks: passed in 18 min 39 s
