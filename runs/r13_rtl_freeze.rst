@@ -67,6 +67,18 @@ for each group of those registers.
 signoff/pending lists the utilization until then. The trial's cells took
 2,339,705 um2, so it came to 61.8%.
 
+Two more trials at the freeze outline followed, each aimed at that cause.
+The tree builder was allowed to copy clock gates (``-clone_clock_gates``), so
+that each group of the remodulator's registers could get a gate of its own.
+It copied none, and the tree came out as before. The clock nets were then
+kept off the narrow layers, on Metal3 to Metal5 and, in a second build, on
+Metal4 and Metal5 alone. Metal3 to Metal5 brought the latest register to
+2.807 ns, Metal4 and Metal5 to 2.970 ns, and both left the memory lead above
+0.9 ns. The flow's own estimate put the latest register at 2.18 ns in every
+trial, so the tree is built against parasitics 0.6 to 0.8 ns kinder than the
+kit's maximum rules that the check reads. All three trials closed timing and
+routing.
+
 .. list-table::
    :header-rows: 1
 
@@ -85,3 +97,22 @@ signoff/pending lists the utilization until then. The trial's cells took
      - 61.8%
      - 2.966 ns
      - 0.843 to 0.974 ns
+   * - trial, gates may be copied
+     - 2,614.08 x 1,742.58
+     - 61.8%
+     - 2.966 ns
+     - 0.843 to 0.974 ns
+   * - trial, clocks on Metal3 to Metal5
+     - 2,614.08 x 1,742.58
+     - 61.8%
+     - 2.807 ns
+     - 0.841 to 0.956 ns
+   * - trial, clocks on Metal4 and Metal5
+     - 2,614.08 x 1,742.58
+     - 61.8%
+     - 2.970 ns
+     - 0.956 to 1.002 ns
+
+After three trials the utilization target stays open with its best figure, 63.1%
+in the signed-off layout. What limits it is the clock tree's insertion delay at
+the kit's maximum extraction rules on the wider die.

@@ -93,8 +93,10 @@ Open:
   added 7.8%. A trial at the freeze outline of 2,614.08 x 1,742.58 um came
   to 61.8%, but its clock tree reached 2.966 ns of insertion delay at slow
   against 2.7 ns, through a clock gate whose 48 registers lie 704 by 503 um
-  apart. The current layout stays until the tree reaches those gates
-  earlier. signoff/pending lists it.
+  apart. Letting the tree builder copy clock gates changed nothing, and
+  clocks on Metal3 to Metal5 gave 2.807 ns at best (runs/r13). After these
+  three trials the current layout stays, and signoff/pending lists the
+  utilization with its best figure.
 - The insertion delay clears its limit by only 7 ps at slow with the kit's
   maximum extraction rules.
 - The locked limit `cells = 220000` is twice the requirements' figure of
