@@ -383,7 +383,10 @@ Floorplan
 ---------
 
 The die is a rectangle with a width to height ratio of 3:2 and long edges
-south and north. The core is sized for 62% utilization. Engines 0 and 1 lie in
+south and north. The core is sized for 62% utilization. At RTL freeze the
+cells and SRAMs of the routed block took 2,813,753 um2, which gives an outline
+of 2,614.08 by 1,742.58 um in whole rows and sites. The signed-off layout
+is 2,585.28 by 1,723.68 um, at 63.1%. Engines 0 and 1 lie in
 the west column (engine 0 south), with each engine's SRAM at a corner of the
 die, flush with the west edge and with the south or north edge, and its pins
 facing the horizontal midline. With ``CELLS`` = 4, engines 2 and 3 take the
