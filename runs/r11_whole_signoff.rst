@@ -79,3 +79,15 @@ figures, since runs/signoff.csv did not exist before.
 The project's own items stay open beside it (signoff/pending): the utilization
 of 63.1% against 62% (runs/r13_rtl_freeze.rst), and the locked cell limit,
 which is twice the requirements' figure.
+
+Repeat through make signoff (r17)
+---------------------------------
+
+``make signoff`` was then run at commit ``e3229ce`` on the same layout, with
+every flow stage kept. It ran the equivalence proof, the floorplan, scan,
+four-state, clock, view and abutment checks, all passing, and then the whole
+sign-off on 8 cores, which gave SIGNOFF PASS with 30 checks passed. The record
+check now compared the run with runs/signoff.csv and passed on all 20 items,
+and every figure equalled r11's. The whole target took 100 minutes, 81 of them
+in the sign-off. The sign-off's own clock figures at slow were a mean register
+arrival of 1.806 ns and a register skew of 0.222 ns.

@@ -13,3 +13,4 @@ r13,110241,eco,0.306,0.00,0.080,n/a,0,2339705,2614.08 x 1742.58,trial at the fre
 r14,110241,eco,0.252,0.00,0.077,n/a,0,n/a,2585.28 x 1723.68,CI from a clean checkout at 33903ee with the view and abutment checks: passed in 18 min 39 s
 r15,110241,eco,0.253,0.00,0.068,n/a,0,n/a,2614.08 x 1742.58,trial at the freeze outline with clocks on Metal3 to Metal5: insertion delay 2.807 ns at slow
 r16,110241,eco,0.119,0.00,0.065,n/a,0,n/a,2614.08 x 1742.58,trial at the freeze outline with clocks on Metal4 and Metal5: insertion delay 2.970 ns at slow
+r17,110241,signoff,0.096,0.00,0.085,n/a,0,2337820,2585.28 x 1723.68,make signoff at e3229ce: own checks pass and SIGNOFF PASS with record 20 of 20

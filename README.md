@@ -29,7 +29,7 @@ the whole sign-off at commit 5da2e96, on the layout of run r08.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge | r11, 5da2e96 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 with nothing to judge; again through make signoff, with record (30 passed) | r11, 5da2e96; r17, e3229ce |
 | clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.096 ns (sign-off slack) | r11, 5da2e96 |
 | setup and hold in func and shift at slow and fast | no negative slack | 39 of 39 items pass; hold +0.085 ns at fast (sign-off slack) | r11, 5da2e96 |
 | throughput | at most 110,592 cycles a slot | 95,317 cycles (sign-off goals, bench_slot_cycles) | r11, 5da2e96 |
@@ -79,7 +79,8 @@ The RTL is frozen at commit 5da2e96 (runs/r13_rtl_freeze.rst). A later RTL
 change needs a reason from a report, a review or a failing test.
 
 The whole sign-off of run r11 gave SIGNOFF PASS on the routed block in both
-modes at every corner. The project's own checks pass too: floorplan and scan
+modes at every corner, and `make signoff` repeated it with the project's own
+checks in run r17. The project's own checks pass too: floorplan and scan
 targets, scan shift through all 16 chains, four-state simulation of the RTL
 and the final netlist, insertion delay, skew and SRAM clock lead at every
 corner and mode, the hand-off models against the routed block, and two
