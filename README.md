@@ -85,7 +85,7 @@ targets, scan shift through all 16 chains, four-state simulation of the RTL
 and the final netlist, insertion delay, skew and SRAM clock lead at every
 corner and mode, the hand-off models against the routed block, and two
 abutted copies timed from the models (doc/checks.rst). `make ci` passed from
-a clean checkout in 18 minutes 39 seconds (run r14, commit 33903ee).
+a clean checkout in 20 minutes 11 seconds (run r18, commit 2f3d088).
 
 Open:
 
