@@ -312,3 +312,31 @@ check-abutment-bad: views
 	@[ "$$(grep -c '^FAIL' $(CHECK_BUILD)/abutment_bad/fast.log)" -eq 1 ] && \
 	    grep -q '^FAIL  hold from m_chip_tvalid to s_chip_tvalid at fast' $(CHECK_BUILD)/abutment_bad/fast.log && \
 	    echo "check-abutment-bad: failed on the hold of s_chip_tvalid alone, as it must"
+
+# Every shape of the final GDS and every rectangle of the block's LEF inside the outline
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OUTLINE_COMMAND = $(LAYOUT_PYTHON) scripts/check_outline.py --top $(TOP) --layers $(KIT_PLATFORM)/sg13g2.lyp
+
+.PHONY: check-outline check-outline-bad
+
+check-outline: views
+	@mkdir -p $(CHECK_BUILD)/outline
+	$(OUTLINE_COMMAND) $(BUILD)/final/$(TOP).gds $(BUILD)/views/$(TOP).lef --def $(BUILD)/final/$(TOP).def \
+	    > $(CHECK_BUILD)/outline/run.log 2>&1 || { cat $(CHECK_BUILD)/outline/run.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|^check_outline' $(CHECK_BUILD)/outline/run.log
+
+# The same check on copies with a Metal2 wire across the west edge and an obstruction past the north edge, which
+# must fail on exactly those two
+check-outline-bad: views
+	@mkdir -p $(CHECK_BUILD)/outline_bad
+	$(LAYOUT_PYTHON) tests/cases/outline_broken.py $(BUILD)/final/$(TOP).gds $(BUILD)/views/$(TOP).lef \
+	    $(CHECK_BUILD)/outline_bad/$(TOP).gds $(CHECK_BUILD)/outline_bad/$(TOP).lef --top $(TOP)
+	@if $(OUTLINE_COMMAND) $(CHECK_BUILD)/outline_bad/$(TOP).gds $(CHECK_BUILD)/outline_bad/$(TOP).lef \
+	    > $(CHECK_BUILD)/outline_bad/run.log 2>&1; then \
+	    echo "check-outline-bad: the broken layout passed"; exit 1; \
+	fi
+	@grep -A2 '^FAIL' $(CHECK_BUILD)/outline_bad/run.log
+	@[ "$$(grep -c '^FAIL' $(CHECK_BUILD)/outline_bad/run.log)" -eq 2 ] && \
+	    grep -q '^      OBS Metal1: 1 rectangles' $(CHECK_BUILD)/outline_bad/run.log && \
+	    grep -q '^      Metal2.drawing (10/0): (-0.3,' $(CHECK_BUILD)/outline_bad/run.log && \
+	    echo "check-outline-bad: failed on the Metal2 wire and the obstruction alone, as it must"
