@@ -10,10 +10,10 @@ lassign [flow_report_timing eco_start] setup tns hold
 
 # Repair where the routed design misses or comes within the margins
 # The round keeps the placement, reroutes the nets that it touched and checks the router's result again.
-if {$setup < $setup_margin || $hold < $routed_hold_margin} {
+if {$setup < $routed_setup_margin || $hold < $routed_hold_margin} {
     remove_fillers
     global_route -start_incremental
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+    if {$setup < $routed_setup_margin} { repair_timing -setup -setup_margin $routed_setup_margin }
     if {$hold < $routed_hold_margin} { repair_timing -hold -hold_margin $routed_hold_margin }
     detailed_placement
     global_route -end_incremental

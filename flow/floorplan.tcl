@@ -31,19 +31,46 @@ set die_height 1742.58
 flow_note [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, die %.2f x %.2f um" \
     $cell_area $macro_area $die_width $die_height]
 
-# Die and rows
-# The core is the die, so that the macros can sit flush with its edges. The die is a whole number of rows and
-# sites, which keeps the ratio within 0.02% of 3:2.
+# Die, core and rows
+# The die is a whole number of rows and sites, which keeps the ratio within 0.02% of 3:2. The core is inset by
+# half a row from the south and north edges, so that its 460 rows put a VSS rail on both edges, and by three sites
+# from the west and east edges, so that the rows' N-well stays inside. Copies stacked in a column then meet VSS to
+# VSS, 3.78 um apart.
+# The rows are made here, since the floorplan command snaps a core to whole rows from the die's corner. The core
+# spans the die's width, so that the engine memories can stand flush with the west and east edges.
+set row_inset 1.89
+set site_inset 1.44
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site CoreSite
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+set row_count [expr {round(($die_height - 2 * $row_inset) / 3.78)}]
+set site_count [expr {round(($die_width - 2 * $site_inset) / 0.48)}]
+if {$row_count % 2} { error "floorplan: $row_count rows, the north rail would be VDD" }
+for {set index 0} {$index < $row_count} {incr index} {
+    odb::dbRow_create $block ROW_$index $site [flow_dbu $site_inset] [flow_dbu [expr {$row_inset + 3.78 * $index}]] \
+        [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $site_count [flow_dbu 0.48]
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set core [odb::Rect]
+$core init 0 [flow_dbu $row_inset] [flow_dbu $die_width] [flow_dbu [expr {$die_height - $row_inset}]]
+$block setCoreArea $core
+
+# Tracks on the rows' grid, none on the outline
+# The grid has 0.48 um in x and 0.42 um in y, offset as the rows are. The tracks next to the edges are left
+# out, so that no wire crosses the outline, and two copies' edge wires stand 0.22 um apart.
+set tech [ord::get_db_tech]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [odb::dbTrackGrid_create $block [$tech findLayer $layer]]
+    $grid addGridPatternX [flow_dbu 0.48] [expr {round($die_width / 0.48) - 1}] [flow_dbu 0.48]
+    $grid addGridPatternY [flow_dbu 0.21] [expr {round($die_height / 0.42)}] [flow_dbu 0.42]
+}
+foreach {layer offset pitch} {TopMetal1 1.64 2.28 TopMetal2 2.0 4.0} {
+    make_tracks $layer -x_offset $offset -x_pitch $pitch -y_offset $offset -y_pitch $pitch
+}
 flow_set_layers
 
 # Engine memories at the corners, pins towards the midline
-# The pins lie on the macro's south edge, so the south pair is mirrored about x.
+# The pins lie on the macro's south edge, so the south pair is mirrored about x. The memories are flush with the
+# west and east edges and stand on the core's south and north edges, half a row inside the die.
 set engine_corners {0 {west south} 1 {west north} 2 {east south} 3 {east north}}
 foreach inst [flow_find_insts {g_engine\[*\].u_engine.u_sram.u_macro}] {
     regexp {g_engine\[(\d+)\]} [flow_plain_name $inst] -> engine
@@ -51,7 +78,7 @@ foreach inst [flow_find_insts {g_engine\[*\].u_engine.u_sram.u_macro}] {
     set width [flow_um [[$inst getMaster] getWidth]]
     set height [flow_um [[$inst getMaster] getHeight]]
     set x [expr {$side eq "west" ? 0.0 : $die_width - $width}]
-    set y [expr {$half eq "south" ? 0.0 : $die_height - $height}]
+    set y [expr {$half eq "south" ? $row_inset : $die_height - $row_inset - $height}]
     set orientation [expr {$half eq "south" ? "MX" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }

@@ -10,9 +10,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails under TopMetal1 straps, which are the block's supply pins
+# The straps end at the core's south and north edges, and the outer pair stands 5.04 um inside the west and east
+# edges, so that no strap comes within the TopMetal1 spacing of a neighbour's.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0 -extend_to_boundary
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 7.04
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # Memory grid: Metal5 straps across each memory's Metal4 supply pins

@@ -14,11 +14,10 @@ set side_layer Metal3
 
 # Place a pin on a track of its layer
 proc pins_place {name layer x y} {
-    set pitch [expr {$layer eq "Metal3" ? 0.42 : 0.48}]
     if {$layer eq "Metal3"} {
-        set y [expr {$pitch * round($y / $pitch)}]
+        set y [expr {0.21 + 0.42 * round(($y - 0.21) / 0.42)}]
     } else {
-        set x [expr {$pitch * round($x / $pitch)}]
+        set x [expr {0.48 * round($x / 0.48)}]
     }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }

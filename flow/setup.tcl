@@ -56,12 +56,14 @@ set clock_wire_rc {3.55311E-03 1.21142E-04}
 set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
 
 # Timing margins of the repairs
-# On the fitted wire values the routed flow read setup 29 ps worse and hold 9 ps better than the sign-off (run
-# r20), so the routed repairs keep 30 ps of each in hand. Ahead of routing, hold keeps 0.1 ns for the SRAM
-# inputs, whose hold grows with the wires that routing adds.
+# Ahead of routing, hold keeps 0.1 ns for the SRAM inputs, whose hold grows with the wires that routing adds. On
+# the fitted wire values the routed flow reads setup 29 to 98 ps worse and hold 5 to 10 ps better than the
+# sign-off (runs r20 and r25). The routed repair aims at release 1.0's sign-off figures, setup +0.304 ns and hold
+# +0.031 ns, with those errors in hand.
 set setup_margin 0.03
 set hold_margin 0.1
-set routed_hold_margin 0.03
+set routed_setup_margin 0.3
+set routed_hold_margin 0.05
 
 # Floorplan
 set bus_channel_um 130.0

@@ -31,7 +31,15 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 expect {abs($width / $height - 1.5) < 0.001} [format "die %.2f x %.2f um is 3:2 with long edges south and north" $width $height]
 set core [$block getCoreArea]
-expect {[$core dx] == [$die dx] && [$core dy] == [$die dy]} "core is the die"
+set inset_y [um [expr {[$core yMin] - [$die yMin]}]]
+expect {abs($inset_y - 1.89) < 0.001 && abs([um [expr {[$die yMax] - [$core yMax]}]] - 1.89) < 0.001} \
+    [format "core inset by half a row from the south and north edges (%.2f um)" $inset_y]
+set row_ys [lsort -unique -integer [lmap row [$block getRows] { [$row getBBox] yMin }]]
+expect {[llength $row_ys] % 2 == 0} "[llength $row_ys] rows, an even number, so that both edge rails are VSS"
+set row_west [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
+set row_east [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] xMax }]]
+expect {abs([um $row_west] - 1.44) < 0.001 && abs($width - [um $row_east] - 1.44) < 0.001} \
+    [format "rows inset by three sites from the west and east edges (%.2f and %.2f um)" [um $row_west] [expr {$width - [um $row_east]}]]
 
 # Utilization: cells and macros over core
 set cells 0.0
@@ -79,8 +87,8 @@ dict for {name inst} $macros {
     lassign [dict get $engine_corners $engine] side half
     lassign [box_of $inst] x1 y1 x2 y2
     set flush_x [expr {$side eq "west" ? $x1 == 0 : abs($x2 - $width) < 0.001}]
-    set flush_y [expr {$half eq "south" ? $y1 == 0 : abs($y2 - $height) < 0.001}]
-    expect {$flush_x && $flush_y} "engine $engine memory is flush with the $side and $half edges"
+    set flush_y [expr {$half eq "south" ? abs($y1 - $inset_y) < 0.001 : abs($height - $y2 - $inset_y) < 0.001}]
+    expect {$flush_x && $flush_y} "engine $engine memory is flush with the $side edge and the core's $half edge"
     set facing [pin_side $inst]
     expect {($half eq "south") == ($facing eq "north")} "engine $engine memory pins face the midline ($facing side, [$inst getOrient])"
 }
