@@ -150,6 +150,27 @@ cases below. They are numbered in the order of that reading.
      - The row was removed. The design's size is held by ``CELLS``.
      - ``signoff run`` lock and size checks
 
+Hand-off of release 1.0
+-----------------------
+
+A reading of release 1.0's GDS, DEF and LEF, rebuilt from a clean checkout,
+found the case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Two copies in a column short VDD to VSS at every shared edge. The core was the die, with 461 rows, so the lower copy's north rail was VDD and lay on the upper copy's south VSS rail. Shapes on 18 GDS layers crossed the outline, N-well by 0.24 um at the row ends, and the TopMetal1 straps and 71 LEF rectangles by 0.63 um past the south and north edges.
+     - serious
+     - 460 rows inset by half a row, so that both edge rails are VSS, rows three sites inside the west and east edges, engine SRAMs on the core's edges, no routing track on the outline and straps that end on the core's edges (specification, floorplan). The block was laid out and closed again.
+     - ``make check-outline`` and ``make check-stack``, both seen to fail on 1.0; release run of 1.1
+
 Clock distribution
 ------------------
 

@@ -37,11 +37,33 @@ Metal5 and the supply straps cross it. The pins lie on three edges:
      - 128, each at the x and on the layer of its south partner
      - Metal2
    * - west
-     - ``test_mode``, ``rst_core_n``, ``clk_core``, ``clk_ring``, ``rst_ring_n``, ``scan_en`` at y = 846.3 to 896.3 um, 10 um apart
+     - ``test_mode``, ``rst_core_n``, ``clk_core``, ``clk_ring``, ``rst_ring_n``, ``scan_en`` at y = 846.09 to 896.49 um, 10.08 um apart
      - Metal3
 
 The hand-off folder's pin table (``dowitcher_pins.tsv``) gives every pin's
 direction, edge, position, layer and width, in the order of the LEF.
+
+Edges
+-----
+
+Every shape of the block, on every layer, lies inside the outline, and so
+does every rectangle of its LEF. You can stack the copies at a pitch of
+exactly 1,742.58 um with no gap. The block's rows are inset by half a row
+from the south and north edges, and the rail on both edges is VSS, so the
+rails of two copies stand 3.78 um apart and never meet. The only shapes that
+touch the south and north edges are the signal pins, each of which meets its
+partner in the next copy. The specification's floorplan section gives each
+inset and the kit's rule that sets it.
+
+Next to the west and east edges:
+
+- The rows end 1.44 um inside, and their N-well 1.20 um inside.
+- On the west edge, the two engine SRAMs stand flush with the edge from
+  y = 1.89 to 138.86 um and from y = 1,603.72 to 1,740.69 um. Their N-well and Metal1 to Metal4 reach
+  the edge, so keep your own shapes the kit's spacing away from them there
+  (1.80 um for an N-well on another net).
+- The clock, reset and test pins on the west edge are Metal3, 0.72 um long.
+- The outer TopMetal1 straps stand 5.04 um inside.
 
 The clocks, resets, ``test_mode`` and ``scan_en`` enter on the west edge of
 each copy. Each copy builds its own clock tree, so the chip top drives the
@@ -52,12 +74,13 @@ Supplies
 --------
 
 The supply pins are vertical TopMetal1 straps, 4 um wide, with a VDD and a
-VSS strap in every 50 um (VDD centres at x = 37 + 50k um, VSS centres at
-x = 12 + 50k um). They run the full height of the copy and reach 0.63 um
-beyond its north edge, so in a column each strap overlaps the strap of the
-same net in the copy above. TopMetal2 is left to the chip, which joins the
-straps from above. Below TopMetal1 the block has Metal1 rails and, over the
-SRAMs, Metal5 straps of 2 um every 16 um.
+VSS strap in every 50 um (VSS centres at x = 7.04 + 50k um, VDD centres at
+x = 32.04 + 50k um, 105 straps in all). VDD straps run from y = 1.67 to
+1,740.91 um and VSS straps from y = 1.26 to 1,741.32 um at most, so the straps
+of two copies in a column stay at least 2.52 um apart and do not join.
+TopMetal2 is left to the chip, which joins the straps of each copy from
+above. Below TopMetal1 the block has Metal1 rails and, over the SRAMs, Metal5
+straps of 2 um every 16 um.
 
 On the testbench's sustained workload at 6.1035 ns, at the typical corner,
 the block draws 152.9 mW, of which the clock trees take 25.2 mW and the SRAMs

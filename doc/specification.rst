@@ -404,6 +404,52 @@ South and north pins lie in the center section between the corner SRAMs,
 every north pin at the x and on the layer of its south pin. The west edge
 holds the clocks, resets, ``test_mode`` and ``scan_en``.
 
+The chip stacks copies of the block in a column at a pitch of the die
+height, so every shape of every layer lies inside the outline, and the
+shapes next to the south and north edges are set by the kit's rules that act
+across the shared edge. The table gives each inset and the rule that sets
+it. A pin on the south edge meets the mirrored pin of the copy below, which
+is the only join across the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - feature
+     - inset from the edge
+     - reason
+   * - rows, south and north
+     - 1.89 um, half a row
+     - 460 rows, so the rail on both edges is VSS. Two copies' edge rails
+       stand 3.78 um apart, and their N-wells lie on the far side of each
+       edge row.
+   * - rows, west and east
+     - 1.44 um, three sites
+     - A cell's N-well reaches 0.24 um past the end of its row, so it stays
+       1.20 um inside, more than half the N-well spacing between nets
+       (NW.b1, 1.80 um).
+   * - engine SRAMs, south and north
+     - 1.89 um, on the core's edge
+     - The SRAM's N-well and Metal1 to Metal4 reach its own boundary. Two
+       copies' SRAMs stand 3.78 um apart, more than NW.b1.
+   * - routing tracks, Metal1 to Metal5
+     - first horizontal track 0.21 um, first vertical track 0.48 um
+     - A 0.20 um wire on the edge track ends 0.11 um inside, so two copies'
+       wires stand 0.22 um apart, more than the metal spacing (M1.b
+       0.18 um, Mn.b 0.21 um).
+   * - TopMetal1 straps
+     - end on the core's south and north edges, 1.26 um inside at least;
+       outer straps 5.04 um from the west and east edges
+     - Two copies' straps stand at least 2.52 um apart, more than the
+       TopMetal1 spacing (TM1.b, 1.64 um).
+   * - signal pins
+     - none: Metal2, 0.20 by 0.72 um, touching the edge
+     - They join the mirrored pins of the next copy.
+
+The engine SRAMs stay flush with the west edge (and with the east edge when
+``CELLS`` = 4), so a neighbour there must keep the kit's spacing to an SRAM's
+N-well and metal at the edge.
+
 Clocks
 ------
 
