@@ -140,6 +140,9 @@ include ci.mk
 # Hand-off folder for the chip
 include handoff.mk
 
+# Two copies stacked in a column
+include stack.mk
+
 # Checks of the final layout: scan shift, four states and clocks
 # They read the flow's final netlist, database and scan report as they stand, so run make final first.
 CHECK_BUILD := build/checks
