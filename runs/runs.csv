@@ -21,3 +21,6 @@ r21,111616,signoff,0.304,0.00,0.031,n/a,0,2328227,2614.08 x 1742.58,make signoff
 r22,111622,eco,0.210,0.00,0.036,n/a,0,n/a,2614.08 x 1742.58,CI from a clean checkout at f183ce4: passed in 21 min 54 s on 6 threads
 r23,111616,signoff,0.304,0.00,0.031,n/a,0,2328227,2614.08 x 1742.58,release 1.0: make signoff with --release at 8a4da84 from a clean checkout: SIGNOFF PASS, 30 passed incl. record 20 of 20
 r24,111616,eco,0.210,0.00,0.036,n/a,0,n/a,2614.08 x 1742.58,CI from a clean checkout at 24a14c0 (8 threads): passed in 20 min 17 s
+r25,111622,eco,0.292,0.00,0.102,35,0,n/a,2614.08 x 1742.58,new edge at d422e85: 460 rows inset half a row; sign-off slack check setup +0.373 and hold +0.057; outline and stack checks pass (fail on 1.0)
+r26,111622,eco,0.297,0.00,0.072,26,0,n/a,2614.08 x 1742.58,trial: a tree cell every 400 um; tree estimate 2.431 ns and spread 0.335; maximum rules 3.409 and 0.859; dropped
+r27,111622,eco,0.296,0.00,0.101,28,0,n/a,2614.08 x 1742.58,trial: wide rule on 16 long tree nets; sign-off slack +0.357/+0.100; clocks 2.242 and 0.248; maximum rules 3.383 and 0.781; dropped
