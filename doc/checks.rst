@@ -5,8 +5,9 @@ The final layout of Dowitcher-CE is a flat netlist of about 110,000 cells with
 six SRAMs, 16 scan chains and two clock trees. The checks below add to the
 sign-off. They shift the scan chains, look for unknown values at the ports,
 measure the clock trees against the specification's clock budget, compare the
-hand-off timing models with the routed block, and time two abutted copies
-from those models. Each one prints its progress and a ``PASS`` or ``FAIL``
+hand-off timing models with the routed block, time two abutted copies
+from those models, and check that the layout stays inside its outline and
+stacks in a column with no fault across the shared edge. Each one prints its progress and a ``PASS`` or ``FAIL``
 line per item, and exits non-zero on any miss, on a missing input or on a
 line of a report that it cannot read.
 
@@ -39,6 +40,12 @@ it runs, so a new layout that lands during a run does not change it.
    * - ``make check-abutment``
      - the views' netlist and the Liberty at slow and fast
      - 5 s
+   * - ``make check-outline``
+     - ``build/flow/final/dowitcher.gds`` and ``.def``, ``build/flow/views/dowitcher.lef``
+     - 10 s
+   * - ``make check-stack``
+     - ``build/flow/final/dowitcher.gds`` and ``.def``
+     - 3.5 min on 8 threads
 
 Every target has a ``-bad`` twin, which feeds the check a broken input and
 passes only if the check fails on exactly the fault that was put in. Run these
@@ -65,7 +72,271 @@ length less one shift and then gives back every bit of its pattern in order.
 On a miss the testbench also reports the delay at which the pattern fits best,
 which is the chain's real length.
 
-.. list-table:: Results of run r21
+.. list-table:: Results of run r28
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - result
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+     - clk_core
+     - 1,382
+     - intact after exactly 1,382 shifts
+   * - 2, 5, 8, 11, 14
+     - clk_core
+     - 1,383
+     - intact after exactly 1,383 shifts
+   * - 15
+     - clk_ring
+     - 51
+     - intact after exactly 51 shifts
+
+All 20,786 scan flops lie on a chain and no link inverts. The core chains
+differ by one flop, well inside the specification's 5%.
+
+``make check-scan-bad`` cuts the 700th flop out of chain 4 in a copy of the
+netlist. Both the trace (a fork at the cut) and the shift of chain 4 alone
+must fail, and the shift must find the pattern one shift early.
+
+Four-state simulation
+---------------------
+
+``scripts/four_state_sim`` runs one testbench, ``scripts/four_state_sim_tb.sv``,
+first on the RTL and then on the final netlist. Registers start unknown, and
+every input is known from time 0. The run follows these steps:
+
+1. Both resets are held low for 400 ns. The checks start once both have been
+   low for the specification's minimum of 200 ns.
+2. The ring reset is released, then the core reset. The ring writes the full
+   configuration of both cells, the carrier select and the commit, with frames
+   held back to back and frames with gaps, and one frame addressed to another
+   copy.
+3. Records of the copy below (12 of them, tagged in their header) arrive at
+   random, and the north port stalls one beat in eight.
+4. Chips of all four carriers come one a cycle, so the selected carrier's page
+   fills in 3,456 cycles and is handed to tracking. The run ends when all 88
+   own records of the slot have left (about 102,000 core cycles).
+5. The core reset is applied alone during traffic, and then the ring reset
+   alone in the middle of a frame.
+
+The testbench samples the outputs half a cycle after each rising edge of their
+clock. It checks the rules in the table below from the start of the checks to
+the end of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - rule
+   * - ``m_chip_tvalid``, ``m_rec_tvalid``, ``m_rec_tlast``, ``s_rec_tready``, ``ring_out_frame``
+     - never unknown
+   * - ``m_chip_tdata``, ``m_chip_tid``, ``m_chip_tuser``
+     - known while ``m_chip_tvalid`` is high
+   * - ``m_rec_tdata``
+     - known while ``m_rec_tvalid`` is high
+   * - ``ring_out_data``
+     - known while ``ring_out_frame`` is high
+   * - ``m_chip_tvalid``, ``m_rec_tvalid``, ``s_rec_tready``
+     - low while the core reset is low
+   * - ``ring_out_frame``
+     - low while the ring reset is low
+
+So that a quiet design cannot pass, the run must also carry every chip north
+unchanged, forward every ring byte with the hop count decremented, pass the
+records of the copy below unchanged and in order, and deliver the 88 own
+records. The script then compares the record beats at the north port of the
+two runs, which must agree beat for beat. A netlist that is not built from
+the RTL under test fails there. The run stops after 200 findings, or 20,000
+core cycles past its limit of 150,000, since unknown values slow the netlist
+down.
+
+.. list-table:: Results of run r28
+   :header-rows: 1
+
+   * - run
+     - unknown controls
+     - unknown data
+     - wrong values
+     - chips
+     - records (own, from below)
+   * - RTL
+     - 0
+     - 0
+     - 0
+     - 100,000
+     - 88, 12
+   * - netlist
+     - 0
+     - 0
+     - 0
+     - 100,000
+     - 88, 12
+
+The 900 record beats of the netlist equal those of the RTL.
+
+``make check-four-state-bad`` runs the check twice on broken inputs. The first
+copy of the netlist leaves open the D pin of the register behind
+``m_rec_tvalid``, and its netlist run must fail on ``m_rec_tvalid`` being
+unknown. The second run gives one record of the copy below an unknown data
+bit, and both runs must fail on ``m_rec_tdata`` being unknown under its valid.
+
+Clock trees
+-----------
+
+``scripts/clock_report.tcl`` times the final database in one session per mode
+(``func`` and ``shift``) and corner (slow, typical and fast), so that no
+corner's delays reach another's. Each session reads the sign-off's SPEF of its
+corner (``make parasitics``), the parasitics that the sign-off's slack and the
+hand-off models are timed from, so that the three describe one block. The
+constraints are the project's own, read as the sign-off reads them, with the
+clocks propagated and their derates of 5%.
+
+The registers of a clock are its edge-triggered flops. The SRAM clock pins and
+the clock gates are left out of them, and the report insists that every flop
+of the layout is reached by one of the two clocks. The tree pins are every pin
+on the nets from a clock port through buffers, inverters and clock gates down
+to the register and SRAM clock pins. The report applies the limits below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - taken as
+     - limit
+   * - insertion delay
+     - the late arrival of the clock at each register
+     - 2.7 ns at every register, at every corner and in both modes
+   * - skew
+     - the spread of the mean of early and late arrival over the registers of one clock
+     - 0.6 ns
+   * - memory clock lead
+     - the mean register arrival of ``clk_core`` less the mean arrival at each SRAM clock pin
+     - 0.6 to 0.9 ns at slow, reported only at typical and fast
+   * - tree pin slew
+     - the larger of the rising and falling slew at each tree pin
+     - the constraints' ``set_max_transition -clock_path`` of the pin's clock where one is set, and the Liberty's limits in any case
+
+The constraints set no clock-path slew limit today, so the tree pins are held
+to the Liberty's limits alone by the timer's own slew check. These are 2.5 ns
+at the cells' pins, and 0.595, 0.476 and 0.38 ns at the SRAM clock pins at
+slow, typical and fast. The report names the worst tree pin and
+the worst register or SRAM clock pin of every session.
+
+.. list-table:: Results of run r28, in ns
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - registers
+     - insertion delay
+     - skew
+     - memory lead
+     - worst tree slew
+   * - slow
+     - clk_core
+     - 20,735
+     - 1.866 to 2.162
+     - 0.283
+     - 0.754 to 0.780
+     - 0.351
+   * - slow
+     - clk_ring
+     - 51
+     - 0.763 to 0.857
+     - 0.090
+     -
+     - 0.159
+   * - typical
+     - clk_core
+     - 20,735
+     - 1.212 to 1.425
+     - 0.203
+     - 0.497 to 0.502
+     - 0.292
+   * - typical
+     - clk_ring
+     - 51
+     - 0.499 to 0.567
+     - 0.065
+     -
+     - 0.130
+   * - fast
+     - clk_core
+     - 20,735
+     - 0.821 to 1.018
+     - 0.188
+     - 0.332 to 0.347
+     - 0.256
+   * - fast
+     - clk_ring
+     - 51
+     - 0.346 to 0.398
+     - 0.050
+     -
+     - 0.110
+
+The ``func`` and ``shift`` modes gave the same figures, as the clocks take the
+same path in both. Every limit is met. The latest registers of ``clk_core``
+at slow (``u_chip_port.m_chip_tdata[31]`` and the slot buffer's read
+registers, beside the centre tap) are 0.538 ns inside the insertion delay
+limit, and the SRAMs lead by 0.754 to 0.780 ns, inside the window by
+0.12 ns at either end.
+
+``make clock-sensitivity`` times the same layout with the kit's extraction
+rules of largest resistance and capacitance at slow (nominal at typical,
+least at fast) in place of the sign-off's parasitics. It judges nothing and
+fails only on a missing report. At slow it reads 3.251 ns for the latest
+register and 0.815 ns of skew (release 1.0: 3.264 and 0.668 ns), at typical
+2.078 and 0.532 ns, and at fast 1.401 and 0.370 ns. The registers on the
+centre tap, whose first tree net carries 2.87 mm of wire, are the latest, and
+the registers behind clock gates, on short local trees, the earliest; the
+larger resistance widens that gap (runs/r25_stack_edge.rst).
+
+``make check-clocks-bad`` breaks a copy of the database in
+``tests/cases/clock_tree_broken.tcl``. One register is hung on the clock port,
+another behind 20 small buffers, and one SRAM clock pin is moved onto a
+register leaf. The report at slow in ``func`` must fail on insertion delay,
+on skew and on the memory lead.
+
+Hand-off views
+--------------
+
+``scripts/check_views.tcl`` compares each corner's Liberty model with the
+routed block that it was written from. ``make views`` writes the models from
+the final database and the sign-off's SPEF of the corner (``make
+parasitics``), one corner a session, and without the driver that the
+constraints give the inputs. The check then runs two timer sessions a corner
+under the same constraints. Both clocks are propagated, every port has a zero
+delay against its clock, the clocks have no uncertainty, the inputs have no
+driver, every output has the specification's 10 fF load, and the functional
+mode's 5% on-chip variation applies. The first session times the block's
+netlist with the SPEF, the second a wrapper that holds the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ports
+     - read as
+   * - setup and hold
+     - every input but the clocks, ``test_mode`` and ``scan_en`` (130 and 128)
+     - the period less the setup slack, and the negative of the hold slack
+   * - latest and earliest clock to output
+     - every output (128 each)
+     - the period less the setup slack, and the hold slack
+   * - clock latency
+     - ``clk_core``, ``clk_ring``
+     - least and most rising arrival at the registers and SRAM clock pins, without
+       on-chip variation, against the model's ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` at zero input slew
+
+A figure passes within 5% of the block's, and a figure under 0.1 ns within
+5 ps, because a share of a figure near zero is only rounding. A figure that
+only one side has fails. There is no hold from the resets on either side,
+since the functional constraints declare their assertion asynchronous.
+
+.. list-table:: Results of run r28
    :header-rows: 1
 
    * - corner
@@ -74,20 +345,20 @@ which is the chain's real length.
      - clock latency of clk_core, block and model (ns)
    * - slow
      - 518
-     - 0.22% (setup of ``scan_in[0]``)
-     - 1.071 to 2.117, and 1.072 to 2.117
+     - 0.20% (setup of ``scan_in[1]``)
+     - 1.080 to 2.005, and 1.080 to 2.005
    * - typical
      - 518
-     - 0.19% (setup of ``m_rec_tready``)
-     - 0.708 to 1.388, and 0.708 to 1.388
+     - 0.22% (setup of ``rst_ring_n``)
+     - 0.713 to 1.325, and 0.713 to 1.325
    * - fast
      - 518
-     - 0.11% (latest clock to ``scan_out[15]``)
-     - 0.493 to 0.973, and 0.493 to 0.973
+     - 0.13% (setup of ``rst_ring_n``)
+     - 0.495 to 0.950, and 0.495 to 0.950
 
 The least latency is that of the SRAM clock pins, and the largest that of the
-latest register. The clock check reads 2.284 ns for that register at slow,
-0.167 ns more than the model: 0.106 ns is the late derate of 5%, which the
+latest register. The clock check reads 2.162 ns for that register at slow,
+0.157 ns more than the model: 0.100 ns is the late derate of 5%, which the
 models leave to the chip, and the rest is the constraints' input driver at the
 clock port, which the models leave out.
 
@@ -116,7 +387,7 @@ between them. The functional mode's 5% on-chip variation applies, and
 functional period, which is harder than shift. Every one of the 128 links
 must have a timed path, with no negative setup or hold slack.
 
-.. list-table:: Worst slack of each link in run r21, in ns
+.. list-table:: Worst slack of each link in run r28, in ns
    :header-rows: 1
 
    * - link
@@ -127,61 +398,106 @@ must have a timed path, with no negative setup or hold slack.
      - hold, fast
    * - ``m_chip_tdata`` to ``s_chip_tdata``
      - 32
-     - 2.618
-     - 1.578
-     - 4.687
-     - 0.506
+     - 2.608
+     - 1.788
+     - 4.689
+     - 0.591
    * - ``m_chip_tid``, ``m_chip_tuser``, ``m_chip_tvalid``
      - 4
-     - 2.770
-     - 2.126
-     - 4.782
-     - 0.737
+     - 2.789
+     - 2.038
+     - 4.770
+     - 0.692
    * - ``m_rec_tdata`` to ``s_rec_tdata``
      - 64
-     - 2.205
-     - 1.495
-     - 4.552
-     - 0.492
+     - 2.978
+     - 1.255
+     - 4.901
+     - 0.433
    * - ``m_rec_tlast``, ``m_rec_tvalid``
      - 2
-     - 2.707
-     - 1.778
-     - 4.707
-     - 0.658
+     - 3.584
+     - 1.556
+     - 5.075
+     - 0.485
    * - ``s_rec_tready`` to ``m_rec_tready``
      - 1
-     - 1.825
-     - 1.675
-     - 4.309
-     - 0.591
+     - 1.468
+     - 1.994
+     - 4.212
+     - 0.715
    * - ``ring_out_*`` to ``ring_in_*``
      - 9
-     - 31.469
-     - 5.118
-     - 35.981
-     - 1.483
+     - 31.260
+     - 4.930
+     - 35.927
+     - 1.335
    * - ``scan_out`` to ``scan_in``
      - 16
-     - 3.184
-     - 1.021
-     - 4.959
-     - 0.342
+     - 3.370
+     - 1.188
+     - 5.017
+     - 0.385
 
-The smallest margins are 1.825 ns of setup at slow, on the record stream's
-ready, and 0.342 ns of hold at fast, on the scan chains. They bound the
+The smallest margins are 1.468 ns of setup at slow, on the record stream's
+ready, and 0.385 ns of hold at fast, on the scan chains. They bound the
 clock skew that the chip may leave between two abutted copies.
 
 ``make check-abutment-bad`` adds 1 ns to the hold arcs of ``s_chip_tvalid``
 in a copy of the fast model. The check must fail on the hold of that link
 alone.
 
+Outline
+-------
+
+``scripts/check_outline.py`` takes the outline from the LEF's ``SIZE`` and
+holds it to the DEF's die area. It fails on any rectangle of a LEF pin or
+obstruction outside that outline, and on any GDS layer whose shapes, in the
+top cell and in every cell below it, reach past it. ``make
+check-outline-bad`` adds a Metal2 wire across the west edge to a copy of the
+GDS and pushes one obstruction 1 um past the north edge in a copy of the
+LEF. The check must fail on those two alone.
+
+Stack
+-----
+
+``scripts/check_stack.py`` places two copies of the final GDS in a column at
+a pitch of the die height, copy B above copy A, and clips a band across the
+shared edge: the die's width, and 40 um on each side of the edge. That is
+twice the longest reach of the kit's main deck across an edge (LU.b, 20 um),
+so that the false markers at the band's cut lines lie a reach away from the
+edge. The kit's main DRC deck runs on the stack band and on each copy's band
+alone, clipped at the same box, and only a marker that the stack band has and
+neither single band has counts as a fault. The check also fails on any marker
+of a single band within 20 um of the edge.
+
+It then extracts the band's nets over Activ (cut at the gates), GatPoly,
+Metal1 to TopMetal2 and their cuts, and names each copy's shapes from its
+DEF: the supply rails, straps and vias, and the signal pins. A net that holds
+shapes of both copies is a join across the edge. The check passes only when
+every join is a north pin of A on the south pin of B at its x and layer,
+every such pair is joined, and no join holds a supply shape. It names every
+VDD to VSS touch with its place.
+
+Density and antenna rules judge a whole layout and are not run. The kit's
+extra rules are not run either: on the 60 um band that they would need they
+had not finished after 25 minutes on one thread. Only a column of copies in
+the same orientation is checked, with no neighbour on the west or east edge.
+
+``make check-stack-bad`` stacks the copies two rows (7.56 um) short of the
+die height, so that they overlap, and must fail on VDD to VSS touches of the
+Metal1 rails. It leaves out the DRC, which takes about ten minutes on the
+overlap's 32,500 markers. The DRC part was seen to fail on release 1.0's
+layout, with 51 new markers in five rules (runs/r25_stack_edge.rst).
+
 Layout checked
 --------------
 
-The figures above come from run r21, ``make signoff`` from a clean checkout
-of commit ``f183ce4``. The final netlist's SHA-256 begins ``b4174f64bd98``,
-the database's ``b4171945b62b`` and the scan report's ``191dfbebf7b9``.
+The figures above come from run r28, ``make signoff`` from a clean checkout
+of commit ``486b169``, the layout of release 1.1. The final netlist's SHA-256
+begins ``b7539356df72``, the database's ``7408383c2853`` and the scan
+report's ``43bbb1aad018``. The outline and stack checks were also run on
+release 1.0's layout, where both fail (runs/r25_stack_edge.rst).
 
 What is not checked
 -------------------

@@ -107,12 +107,12 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 1.825 ns of setup at slow
+and the specification's uncertainty, leave at least 1.468 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.342 ns of hold at fast (the scan chains). A copy's clock pin may therefore
-arrive up to 0.34 ns before or after its neighbour's: lateness eats the hold
+0.385 ns of hold at fast (the scan chains). A copy's clock pin may therefore
+arrive up to 0.38 ns before or after its neighbour's: lateness eats the hold
 margin of the links into the later copy and the setup margin of the links
-out of it, and 0.34 ns is the smaller of the two.
+out of it, and 0.38 ns is the smaller of the two.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
@@ -120,9 +120,9 @@ that of the SRAM clock pins, which lead the registers on purpose, and the
 largest that of the latest register. Both equal the routed block's timing
 without derates within 0.05%. The clock check, which reads the same
 parasitics and adds the 5% late derate, puts the latest register at
-2.284 ns at slow, 0.167 ns after the model. The derate accounts for 0.106 ns
+2.162 ns at slow, 0.157 ns after the model. The derate accounts for 0.100 ns
 of that, and the constraints' input driver at the clock port, which the
-models leave out, for the remaining 61 ps.
+models leave out, for the remaining 57 ps.
 
 .. list-table:: Clock latency of the models, in ns
    :header-rows: 1
@@ -131,14 +131,14 @@ models leave out, for the remaining 61 ps.
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 1.071 to 2.117
-     - 0.538 to 0.589
+     - 1.080 to 2.005
+     - 0.673 to 0.763
    * - typical
-     - 0.708 to 1.388
-     - 0.362 to 0.396
+     - 0.713 to 1.325
+     - 0.443 to 0.508
    * - fast
-     - 0.493 to 0.972
-     - 0.259 to 0.281
+     - 0.495 to 0.950
+     - 0.310 to 0.360
 
 Programming
 -----------
