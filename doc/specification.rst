@@ -386,10 +386,10 @@ The die is a rectangle with a width to height ratio of 3:2 and long edges
 south and north. The core is sized for 62% utilization. At RTL freeze the
 cells and SRAMs of the routed block took 2,813,753 um2, which gives an outline
 of 2,614.08 by 1,742.58 um in whole rows and sites, which the layout
-keeps. It comes to 61.6% (run r21). Engines 0 and 1 lie in
+keeps. It comes to 61.8% of the core (run r28). Engines 0 and 1 lie in
 the west column (engine 0 south), with each engine's SRAM at a corner of the
-die, flush with the west edge and with the south or north edge, and its pins
-facing the horizontal midline. With ``CELLS`` = 4, engines 2 and 3 take the
+die, flush with the west edge and on the core's south or north edge, and its
+pins facing the horizontal midline. With ``CELLS`` = 4, engines 2 and 3 take the
 east column in the same way; the block is built with ``CELLS`` = 2, and the
 east column then holds the center units that do not fit the center column.
 The four slot buffer SRAMs are stacked in the center column, the pins of
@@ -517,8 +517,8 @@ own from its pin.
 
 The insertion delay limit of 2.7 ns at the slow corner is spent as about
 0.65 ns of trunk to the tap outputs and up to 1.6 ns of leaf tree, clock
-gates included. The routed block reaches its latest register at 2.284 ns at
-slow (run r21). Skew is at most 0.6 ns over registers.
+gates included. The routed block reaches its latest register at 2.162 ns at
+slow (run r28). Skew is at most 0.6 ns over registers.
 
 At the slow corner an SRAM's read data arrives 5.35 ns after its clock (5.62
 ns with the late derate), and its inputs need up to 1.13 ns of hold. The SRAM
