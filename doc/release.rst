@@ -1,12 +1,111 @@
-Dowitcher-CE release 1.0
-========================
+Dowitcher-CE releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the second hand-off of Dowitcher-CE, at commit ``ba0fa0d``.
+It keeps release 1.0's RTL, frozen at commit ``d815cf1``, its testbench, its
+constraints and its outline of 2,614.08 by 1,742.58 um, and changes the
+block's edges, so that copies can be stacked in a column.
+
+Release 1.0's layout shorts VDD to VSS at every shared edge of a column. Its
+core was the die, with 461 rows, so the lower copy's north rail was VDD and
+lay on the upper copy's south VSS rail, and shapes on 18 layers, the
+TopMetal1 straps and 71 LEF rectangles reached up to 0.63 um past the
+outline. Use release 1.1 in place of 1.0 wherever copies abut.
+
+What changed:
+
+- 460 rows, inset by half a row from the south and north edges so that both
+  edge rails are VSS, and by three sites from the west and east edges. The
+  engine SRAMs stand on the core's south and north edges, 1.89 um inside the
+  die, and no routing track lies on the outline (the specification's
+  floorplan section gives each inset and the kit's rule behind it).
+- The TopMetal1 straps end inside the outline and no longer join the next
+  copy's straps. They moved by 4.96 um: VSS centres are now at
+  x = 7.04 + 50k um and VDD centres at x = 32.04 + 50k um.
+- The west pins moved onto the new Metal3 tracks (y = 846.09 to 896.49 um).
+  The south and north pins did not move.
+- The routed repair aims at release 1.0's sign-off figures.
+- Two checks were added, both in CI and in ``make signoff``: every GDS shape
+  and LEF rectangle inside the outline (``make check-outline``), and two
+  copies in a column, with the kit's DRC over the shared edge and a check of
+  every join across it (``make check-stack``). Both fail on release 1.0's
+  layout (runs/r25_stack_edge.rst).
+- The hand-off pin table gives one row per supply strap, on edge ``top``.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff RUN=r29 SIGNOFF_FLAGS=--release`` at commit ``ba0fa0d``, in a
+clean checkout, gave SIGNOFF PASS with nothing open: 30 checks passed, record 20 of 20, 4 with nothing to judge
+(runs/r29_release_1_1.rst). Ahead of the sign-off it ran every project
+check, the outline and stack checks included, and built the hand-off
+folder. The sign-off of run r28 at commit ``486b169``, on the same layout,
+ran the kit's extra DRC rules with no marker and wrote runs/signoff.csv.
+``make ci`` passed from a clean checkout in 28 min 55 s (run r30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack at slow, hold slack at fast
+     - +0.304 ns, +0.031 ns
+     - +0.373 ns, +0.057 ns
+   * - insertion delay and skew at slow
+     - 2.284 ns, 0.298 ns
+     - 2.162 ns, 0.283 ns
+   * - the same on the kit's maximum extraction rules
+     - 3.264 ns, 0.668 ns
+     - 3.251 ns, 0.815 ns
+   * - utilization of the core
+     - 61.6%
+     - 61.8%
+   * - power on the workload, static drop on VSS
+     - 152.9 mW, 0.093%
+     - 150.9 mW, 0.057%
+   * - two copies in a column
+     - VDD shorted to VSS at the shared edge
+     - no fault across the edge (``make check-stack``)
+   * - slot cycles
+     - 95,317 against 110,592
+     - 95,317 against 110,592
+
+What remains open
+~~~~~~~~~~~~~~~~~
+
+No target of the specification is open, and ``signoff/pending`` is empty.
+These weaknesses stand and are listed for the chip team:
+
+- On the kit's maximum extraction rules the skew at slow reads 0.815 ns,
+  up from 0.668 ns in 1.0. The figure judges nothing. The centre tap's
+  first tree net is long and resistance-sensitive, and two trials to
+  shorten or widen it made the figure worse (runs/r25_stack_edge.rst).
+- Two abutted copies keep 1.468 ns of setup (1.825 ns in 1.0) and 0.385 ns
+  of hold, so the chip may leave up to 0.38 ns of clock skew between
+  copies.
+- Hold at fast is met by 57 ps, at input ports.
+- The stack check runs the kit's main DRC deck over the shared edge, not
+  its extra rules, density or antennas, and checks a column of copies in
+  one orientation only. The engine SRAMs stand flush with the west edge.
+- DRC and LVS treat the SRAMs as the kit's black boxes, and metal density is
+  not checked. Scan capture is not simulated.
+
+Release 1.0
+-----------
+
+Release 1.0, at commit ``8a4da84``, stays buildable from that commit. Its
+layout must not be stacked: see release 1.1.
 
 Release 1.0 is the first hand-off of Dowitcher-CE: the block with two tracked
 cells (``CELLS`` = 2) at the outline of RTL freeze, 2,614.08 by 1,742.58 um in
 IHP SG13G2, clocked at 163.84 MHz.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL, frozen at commit ``d815cf1``, with the reference model, the
   testbench and the constraints of the ``func`` and ``shift`` modes.
@@ -21,7 +120,7 @@ Contents
   review, the verification plan and the project's own checks in ``doc/``.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 ``make signoff RUN=r23 SIGNOFF_FLAGS=--release`` at commit ``8a4da84``, in a
 clean checkout, gave SIGNOFF PASS with nothing open: 30 checks passed,
@@ -50,7 +149,7 @@ rules at this size; run r21 ran them on the same GDS, with no marker.
      - 95,317 against 110,592
 
 What remains open
------------------
+~~~~~~~~~~~~~~~~~
 
 No target of the specification is open, and ``signoff/pending`` is empty.
 These weaknesses stand and are listed for the chip team:

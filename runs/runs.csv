@@ -25,3 +25,5 @@ r25,111622,eco,0.292,0.00,0.102,35,0,n/a,2614.08 x 1742.58,new edge at d422e85: 
 r26,111622,eco,0.297,0.00,0.072,26,0,n/a,2614.08 x 1742.58,trial: a tree cell every 400 um; tree estimate 2.431 ns and spread 0.335; maximum rules 3.409 and 0.859; dropped
 r27,111622,eco,0.296,0.00,0.101,28,0,n/a,2614.08 x 1742.58,trial: wide rule on 16 long tree nets; sign-off slack +0.357/+0.100; clocks 2.242 and 0.248; maximum rules 3.383 and 0.781; dropped
 r28,111616,signoff,0.373,0.00,0.057,n/a,0,2329410,2614.08 x 1742.58,make signoff --record from a clean checkout at 486b169: SIGNOFF PASS 29 passed with the extra DRC rules; outline and stack checks pass; 61.8% of the core
+r30,111622,eco,0.292,0.00,0.102,35,0,n/a,2614.08 x 1742.58,CI from a clean checkout at 49f68e0 (8 threads): passed in 28 min 55 s with the outline and stack checks; a first pass beside the sign-off's DRC took 29 min 4 s
+r29,111616,signoff,0.373,0.00,0.057,n/a,0,2329410,2614.08 x 1742.58,release 1.1: make signoff with --release at ba0fa0d from a clean checkout: SIGNOFF PASS, 30 passed incl. record 20 of 20; outline and stack checks pass
