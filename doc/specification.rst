@@ -476,60 +476,180 @@ maximum delay and have no hold check.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``clk_core`` enters at the middle of the west edge. Its distribution is built
-from the floorplan in three levels: a trunk, three leaf trees and the gated
-subtrees below them.
+``clk_core`` enters at the middle of the west edge. From release 1.2 its
+distribution is built from the floorplan in four levels: a repeated H-tree
+trunk to 16 taps, the memory branches, one leaf tree at each tap, and the
+gated subtrees below the leaf trees. W and H are the die's width and height
+(2,614.08 and 1,742.58 um).
+
+Sizes come from the kit's maximum extraction rules at the slow corner, the
+worst case that a chip may time the block with. On the 1.1 layout (run r28)
+they give 0.27 fF/um to a clock wire of single width, 0.31 fF/um to one of
+twice the width and spacing, and 0.26 ohm/um to the latter on Metal4 and
+Metal5, with the vias on top. That is 2.2 times the capacitance of the
+sign-off's own extraction at slow, so a clock tree that is sized on the
+sign-off's parasitics alone gets slow edges and long stages on the maximum
+rules. Release 1.1 showed it: a tap tree of 870 by 1,740 um made a first net
+of 2.87 mm, whose 0.78 pF on the maximum rules gave a slew of 0.64 ns and a
+stage of 0.50 ns.
+
+Clock transition limit. Every pin of a clock tree (buffers, inverters, clock
+gates, SRAM clock pins and register clock pins) must switch in 0.25 ns or
+less, at every corner and mode, on the sign-off's parasitics and, at slow, on
+the kit's maximum rules. The sign-off holds register clock pins to 0.15 ns at
+typical; the kit's cells switch 1.5 to 1.6 times slower at slow than at
+typical for the same load (``sg13g2_buf_16``, ``sg13g2_buf_4``), which gives
+0.23 to 0.24 ns, and the limit rounds that up to 0.25 ns. It keeps each
+stage near its delay for a sharp input, so that stage delays do not grow with
+the wire that the next stage's slew brings. The constraints set it with
+``set_max_transition -clock_path`` on both clocks.
+
+Longest net. One ``sg13g2_buf_16`` at slow switches in 0.022 ns plus 0.377 ns
+per pF. A trunk net that ends on two ``sg13g2_buf_16`` inputs (0.032 pF) and
+must stay within half the transition limit, 0.125 ns, on the maximum rules may
+carry up to (0.125 - 0.022) / 0.377 - 0.032 = 0.241 pF of wire, 777 um at 0.31
+fF/um. Its wire adds about 0.5 x 0.26 x 777 ohm x 0.241 pF = 24 ps of its
+own. No clock net of the trunk or the memory branches is longer than 750 um,
+and no net of a leaf tree longer than 450 um, so that a leaf cell of a
+quarter of the drive of ``sg13g2_buf_16`` stays within the same bound.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 20 66
 
    * - level
      - cells
      - placement and wiring
    * - root
-     - ``sg13g2_buf_16``
-     - beside the pin, at (10, H/2)
-   * - spine and split
-     - ``sg13g2_buf_16``
-     - one wire east along the midline to the split at the die centre (W/2, H/2)
-   * - arms and taps
-     - ``sg13g2_buf_16``
-     - west tap at (W/6, H/2), east tap at (5W/6, H/2), both W/3 from the split, and the centre tap beside the split
+     - one ``sg13g2_buf_16``
+     - beside the pin, at (10, H/2); drives the first half of the spine
+   * - spine
+     - one ``sg13g2_buf_16``
+     - at (W/4, H/2); drives the second half of the spine to the centre (W/2, H/2). Each half is W/4, 653.52 um.
+   * - centre
+     - two ``sg13g2_buf_16``
+     - at (W/2, H/2), one for each arm, W/4 west to (W/4, H/2) and W/4 east to (3W/4, H/2)
+   * - arms
+     - two ``sg13g2_buf_16`` at each arm's end
+     - one for each branch, H/4 (435.65 um) south and north to (W/4 or 3W/4, H/4 or 3H/4)
+   * - quarters
+     - two ``sg13g2_buf_16`` at each of the 4 ends
+     - one for each branch, W/8 (326.76 um) west and east to (W/8, 3W/8, 5W/8 or 7W/8; H/4 or 3H/4)
+   * - eighths
+     - two ``sg13g2_buf_16`` at each of the 8 ends
+     - one for each branch, H/8 (217.82 um) south and north to the 16 taps at (W/8 + k W/4, H/8 + j H/4), k and j from 0 to 3
+   * - taps
+     - one ``sg13g2_buf_16`` at each tap
+     - drives the leaf tree of the tap's region, a rectangle of W/4 by H/4 (653.52 by 435.65 um) centred on the tap
    * - tap balance
-     - ``sg13g2_buf_8``
-     - in front of the earlier taps, until the taps' mean register clocks lie within 80 ps at slow
+     - ``sg13g2_buf_4``
+     - behind the earlier taps' buffers, at the tap, until the taps' mean register clocks lie within 60 ps at slow
    * - leaf trees
      - buffers and inverters chosen by the tree builder, with a slew aim of 150 ps; the cells that drive registers alone are sized down to ``sg13g2_inv_4`` or ``sg13g2_buf_4``
      - clusters of at most 8 sinks, the Liberty's fanout limit
    * - clock gates
-     - ``sg13g2_slgcp_1``
-     - at the centroid of the registers that each gate drives
+     - ``sg13g2_slgcp_1``, one copy for each tap region that holds the gate's registers
+     - at the centroid of the registers of its region, each copy with the gate's enable and test enable
 
-W and H are the die's width and height. The trunk rows lie in the midline gap
-of the slot buffer stack and, in the east column, just north of the keep-out.
-The trunk nets run on Metal4 and Metal5 with a non-default rule of twice the
-width and twice the spacing, and the trunk cells are kept as placed through
-every repair. Each register or clock gate takes the tap of the column that
-holds it (west, center or east, split at the bus channels' outer edges). The
-trees below the clock gates are built first, so that each tap's tree is
-balanced against the delay behind its gates. ``clk_ring`` has a tree of its
-own from its pin.
+Every path from the pin to a tap passes the same seven buffers (root, spine,
+centre, arm, quarter, eighth, tap) and the same 2,940.8 um of trunk wire
+(W/2 + W/4 + H/4 + W/8 + H/8), by the tree's symmetry. Its longest net is
+W/4, 653.52 um, within the 750 um bound. The trunk nets run on Metal4
+(vertical) and Metal5 (horizontal) with a non-default rule of twice the width
+and twice the spacing, which halves their resistance and keeps their
+neighbours' coupling down, and the trunk cells are kept as placed through
+every repair. The tree's nodes miss the SRAMs and the keep-out: the spine
+runs through the 200 um midline gap of the slot buffer stack, the arms' east
+end stands 34 um west of the keep-out, and the taps and quarter ends beside
+the slot buffer stack stand 28 um outside it, in the bus channels.
 
-The insertion delay limit of 2.7 ns at the slow corner is spent as about
-0.65 ns of trunk to the tap outputs and up to 1.6 ns of leaf tree, clock
-gates included. The routed block reaches its latest register at 2.162 ns at
-slow (run r28). Skew is at most 0.6 ns over registers.
+Each register and clock gate takes the tap of the region that holds it. A
+clock gate whose registers lie in more than one region is copied, one copy
+for each region, so that no gated subtree spans more than one region (in 1.1
+the engines' gates spanned up to 1,650 by 824 um and the record merge's 706
+by 1,134 um). The copies share the gate's enable and test enable nets; the
+gated clock of each register is the same function of ``clk_core`` and the
+enable, which the equivalence checks prove. The trees below the clock gates
+are built first, so that each tap's tree is balanced against the delay behind
+its gates.
+
+Insertion delay is spent as follows at slow (limit 2.7 ns on both
+extractions; the release aims at 2.5 ns on the sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - sign-off parasitics (estimate)
+     - maximum rules (estimate)
+   * - pin to the taps' inputs: six trunk stages
+     - 0.75 ns
+     - 1.0 ns
+   * - tap buffer and balance
+     - 0.1 to 0.2 ns
+     - 0.1 to 0.25 ns
+   * - leaf tree, clock gate and gated subtree (3 to 5 stages)
+     - 0.6 to 0.9 ns
+     - 0.8 to 1.2 ns
+   * - latest register
+     - 1.8 ns or less
+     - 2.4 ns or less
+
+Skew is judged over registers and is at most 0.6 ns; the release aims at 0.3
+ns on the sign-off's parasitics and 0.45 ns on the maximum rules. The trunk
+adds none by design; what remains comes from the leaf trees, which span at
+most 653 by 436 um, and from the taps' balance.
 
 At the slow corner an SRAM's read data arrives 5.35 ns after its clock (5.62
 ns with the late derate), and its inputs need up to 1.13 ns of hold. The SRAM
-clock pins therefore hang on a branch of their own from the split, 0.6 to
-0.9 ns ahead of the mean register clock at the slow corner. Buffers behind
-the branch's root, or between the split and the taps, set the lead to within
-0.65 to 0.85 ns in the flow. The read path then has about 1.1
-ns to spare against 6.1035 ns less 0.18 ns of uncertainty, and most hold
-buffers on the SRAM inputs are avoided. The offset is designed, so skew is
-judged over registers and not over SRAM clock pins. Read data is captured in
-a register beside the pins with no logic in between.
+clock pins are therefore clocked 0.6 to 0.9 ns ahead of the mean register
+clock at the slow corner, on both extractions. They hang on four memory
+branches, one for each group of SRAM clock pins, each an ``sg13g2_buf_8``
+that hangs on the trunk at the input of the nearest eighth-level buffer, the
+same trunk point and arrival for all four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock pins
+     - branch from the eighth-level node at
+     - wire to the pins
+   * - engine 0
+     - ``A_CLK``, ``B_CLK`` at about (351, 139)
+     - (W/8, H/4)
+     - about 320 um
+   * - engine 1
+     - ``A_CLK``, ``B_CLK`` at about (351, 1,604)
+     - (W/8, 3H/4)
+     - about 320 um
+   * - slot buffer 0 and 1
+     - ``A_CLK`` at (1,301, 603) and (1,301, 653), across the shared channel
+     - (3W/8, H/4)
+     - about 540 um, through the west bus channel and the shared channel
+   * - slot buffer 2 and 3
+     - ``A_CLK`` at (1,301, 1,090) and (1,301, 1,140)
+     - (3W/8, 3H/4)
+     - about 540 um
+
+So each SRAM's clock leaves the trunk one stage and one leaf tree ahead of
+the registers, and its lead is the tap stage and leaf tree less its branch.
+The branch stays within the 750 um bound by a buffer part way where its wire
+is longer. The flow puts ``sg13g2_buf_4`` delay cells behind a branch's
+buffer, beside it, until the group's lead lies within 0.65 to 0.80 ns at slow
+on the flow's estimate; short wires between delay cells keep that part of the
+lead the same on both extractions. The offset is designed, so skew is judged
+over registers and not over SRAM clock pins. Read data is captured in a
+register beside the pins with no logic in between.
+
+``clk_ring`` enters beside ``clk_core``. It has a root buffer beside its pin
+and a repeated trunk of ``sg13g2_buf_16`` cells at most 650 um apart to the
+centroid of its 51 registers, where the tree builder makes its leaf tree.
+
+Both trees are checked at slow on the kit's maximum rules in ``func`` and
+``shift`` (latest register, skew, SRAM lead and every tree pin's slew against
+the limits above) as well as on the sign-off's parasitics at every corner and
+mode.
 
 Test
 ----
