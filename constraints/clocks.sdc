@@ -22,4 +22,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Electrical limits
+# The clock transition limit holds at every pin of both trees, at every corner (specification, clock distribution).
 set_max_fanout 8 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]

@@ -95,7 +95,7 @@ proc clock_delay_behind {driver cell name} {
     return $buffer
 }
 
-# A placed clock buffer on an input net, driving a new net of the given name
+# A placed clock buffer or inverter on an input net, driving a new net of the given name
 # The buffer takes the name with _buffer behind it: a net and an instance of one name are read as one in SPEF.
 proc clock_buffer {name cell x y input} {
     set block [ord::get_db_block]
@@ -105,7 +105,7 @@ proc clock_buffer {name cell x y input} {
     [$buffer findITerm A] connect $input
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
+    [$buffer findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]] connect $output
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
     return $buffer
@@ -204,7 +204,7 @@ proc clock_delay_before {inst cell name} {
     return $buffer
 }
 
-# Size the tree cells that drive registers alone down to a smaller cell of their kind
+# Size the tree cells that drive flip-flops alone down to a smaller cell of their kind
 # The tree builder gives nearly every cluster of eight registers an sg13g2_inv_16 or sg13g2_buf_16.
 proc clock_size_leaves {sizes} {
     set db [ord::get_db]
@@ -217,7 +217,7 @@ proc clock_size_leaves {sizes} {
         set leaf 1
         foreach iterm [[$output getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+            if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
         }
         if {!$leaf} continue
         $inst swapMaster [$db findMaster [dict get $sizes $master]]
@@ -225,3 +225,123 @@ proc clock_size_leaves {sizes} {
     }
     return $count
 }
+
+# Estimate the wires at placement on one of two sets of values
+# The fit to the sign-off's parasitics is the flow's own set. The maximum rules' set scales it by the ratio that
+# the kit's maximum extraction rules gave over the sign-off's own at slow.
+proc clock_estimate {kind} {
+    flow_set_rc
+    if {$kind eq "maximum"} {
+        set resistance_scale [dict get $::max_rules_scale resistance]
+        set capacitance_scale [dict get $::max_rules_scale capacitance]
+        foreach corner $::flow_corners {
+            set scale [expr {[dict get $::corner_capacitance $corner] * $capacitance_scale}]
+            foreach {layer resistance capacitance} $::layer_rc {
+                set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $resistance_scale}] \
+                    -capacitance [expr {$capacitance * $scale}]
+            }
+            set_wire_rc -corner $corner -signal -resistance [expr {[lindex $::signal_wire_rc 0] * $resistance_scale}] \
+                -capacitance [expr {[lindex $::signal_wire_rc 1] * $scale}]
+            set_wire_rc -corner $corner -clock -resistance [expr {[lindex $::clock_wire_rc 0] * $resistance_scale}] \
+                -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}]
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Region of the tap grid that holds a point in DBU, as column and row
+proc clock_region {x y} {
+    set column [expr {min(3, max(0, int([flow_um $x] / ($::die_width / 4))))}]
+    set row [expr {min(3, max(0, int([flow_um $y] / ($::die_height / 4))))}]
+    list $column $row
+}
+
+# Copy a clock gate for each tap region that holds its loads, each copy at the centroid of its region's loads
+# The largest group keeps the gate. Every copy takes the gate's inputs, and its loads move to a net of its own.
+proc clock_gate_copies {gate} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [clock_centre [$iterm getInst]] x y
+        dict lappend groups [clock_region $x $y] $iterm
+    }
+    set sizes {}
+    dict for {region loads} $groups { lappend sizes [list $region [llength $loads]] }
+    set order [lmap entry [lsort -integer -decreasing -index 1 $sizes] { lindex $entry 0 }]
+    set copies {}
+    foreach region $order {
+        set loads [dict get $groups $region]
+        if {$region eq [lindex $order 0]} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_[join $region _]"]
+            foreach iterm [$gate getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "GCLK" || [$iterm getNet] eq "NULL"} continue
+                [$copy findITerm $pin] connect [$iterm getNet]
+            }
+            set output [odb::dbNet_create $block "[$gate getName]_copy_[join $region _]_clock"]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lappend copies $copy
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $loads {
+            lassign [clock_centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set master [$copy getMaster]
+        $copy setLocation [expr {round($sum_x / [llength $loads] - [$master getWidth] / 2)}] \
+            [expr {round($sum_y / [llength $loads] - [$master getHeight] / 2)}]
+        $copy setPlacementStatus PLACED
+    }
+    return $copies
+}
+
+# Put each clock gate beside the root buffer of its gated tree
+proc clock_gates_to_roots {} {
+    set moved 0
+    foreach gate [clock_gates] {
+        set loads {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[[lindex $loads 0] getMaster] getName]]} continue
+        lassign [[lindex $loads 0] getLocation] x y
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+        incr moved
+    }
+    return $moved
+}
+
+# Size up the driver of each clock net with a load pin over the slew aim, one step
+proc clock_repair_slews {aim} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+        sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$driver eq "" || $worst <= $aim || ![dict exists $sizes [[$driver getMaster] getName]]} continue
+        $driver swapMaster [[ord::get_db] findMaster [dict get $sizes [[$driver getMaster] getName]]]
+        incr count
+    }
+    return $count
+}
+

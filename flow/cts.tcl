@@ -2,17 +2,29 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] clock.tcl]
-source [file join [file dirname [info script]] regions.tcl]
 flow_open placed
 
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [flow_um [$die xMax]]
+set die_height [flow_um [$die yMax]]
+
 # Take the memory clock pins off the tree
-# They get a branch of their own after the tree, ahead of the registers.
+# They get branches of their own from the trunk, ahead of the registers.
 set memory_pins [clock_memory_pins]
 foreach {iterm net} $memory_pins { $iterm disconnect }
 flow_note "cts: [expr {[llength $memory_pins] / 2}] memory clock pins taken off the tree"
 
-# Clock gates at the centroid of their registers
-flow_note "cts: [clock_gates_to_centroids] clock gates moved to the centroid of their registers"
+# Copy each clock gate into the tap regions of its registers
+set port_net [[$block findBTerm clk_core] getNet]
+set gate_copies {}
+foreach gate [clock_gates] {
+    if {[[$gate findITerm CLK] getNet] ne $port_net} {
+        error "cts: clock gate [$gate getName] is not clocked from the pin"
+    }
+    lappend gate_copies {*}[clock_gate_copies $gate]
+}
+flow_note "cts: [llength [clock_gates]] clock gates, [llength $gate_copies] of them copies for their tap regions"
 detailed_placement
 
 # Trunk rule
@@ -21,159 +33,266 @@ detailed_placement
 set trunk_layers Metal4-Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 
-# Trunk of clk_core
-# A root buffer beside the pin drives a spine east along the midline to the split at the die centre, where two
-# arms of a third of the die width run to the west and east taps. The centre tap hangs on the split, so that
-# every tap is three stages from the pin.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width [flow_um [$die xMax]]
-set arm_length [expr {$die_width / 3}]
-set trunk_y [expr {[flow_um [$die yMax]] / 2}]
-set arm_y [expr {$trunk_y + 2 * 3.78}]
-set split_x [expr {$die_width / 2}]
-set trunk_cell sg13g2_buf_16
-set port_net [[$block findBTerm clk_core] getNet]
-set register_loads {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend register_loads $iterm }
-}
-set trunk_plan [list \
-    root $port_net 10.0 $trunk_y \
-    split root $split_x $trunk_y \
-    tap_east split [expr {$split_x + $arm_length}] $trunk_y \
-    tap_west split [expr {$split_x - $arm_length}] $arm_y \
-    tap_centre split [expr {$split_x + 20.0}] $arm_y]
+# H-tree trunk of clk_core
+# Each node has one sg13g2_inv_16 for each branch that leaves it, so that every path from the pin to a tap passes
+# the same six inverters and the same wire. The tree builder's root buffer of each tap's leaf tree is the tap.
+set trunk_cell sg13g2_inv_16
 set trunk_cells {}
 set trunk_nets {}
-foreach {name input x y} $trunk_plan {
-    set input_net [expr {$input eq $port_net ? $port_net : [$block findNet clock_trunk_$input]}]
-    lappend trunk_cells [clock_buffer clock_trunk_$name $trunk_cell [flow_dbu $x] [flow_dbu $y] $input_net]
-    if {![string match tap_* $name]} { lappend trunk_nets clock_trunk_$name }
+proc trunk_buffer {name input x y} {
+    set cell [clock_buffer clock_trunk_$name $::trunk_cell [flow_dbu $x] [flow_dbu $y] $input]
+    lappend ::trunk_cells $cell
+    lappend ::trunk_nets clock_trunk_$name
+    return [$::block findNet clock_trunk_$name]
+}
+set middle [expr {$die_height / 2}]
+set root [trunk_buffer root $port_net 10.0 $middle]
+set spine [trunk_buffer spine $root [expr {$die_width / 4}] $middle]
+foreach arm {0 1} {
+    set centre [trunk_buffer centre_$arm $spine [expr {$die_width / 2 - 10.0 + 20.0 * $arm}] $middle]
+    set arm_x [expr {(1 + 2 * $arm) * $die_width / 4}]
+    foreach half {0 1} {
+        set arm_net [trunk_buffer arm_${arm}_$half $centre [expr {$arm_x - 10.0 + 20.0 * $half}] $middle]
+        set half_y [expr {(1 + 2 * $half) * $die_height / 4}]
+        foreach side {0 1} {
+            set column [expr {2 * $arm + $side}]
+            set quarter [trunk_buffer quarter_${column}_$half $arm_net [expr {$arm_x - 10.0 + 20.0 * $side}] $half_y]
+            set column_x [expr {(1 + 2 * $column) * $die_width / 8}]
+            foreach part {0 1} {
+                set row [expr {2 * $half + $part}]
+                trunk_buffer tap_${column}_$row $quarter [expr {$column_x - 10.0 + 20.0 * $part}] $half_y
+            }
+        }
+    }
 }
 
-# Registers and clock gates to the tap of their column
-set column_west [lindex [dict get [regions_boxes] west_south] 2]
-set column_east [lindex [dict get [regions_boxes] east_south] 0]
-set tap_loads {west 0 centre 0 east 0}
-foreach iterm $register_loads {
-    set x [flow_um [lindex [clock_centre [$iterm getInst]] 0]]
-    set tap [expr {$x < $column_west ? "west" : ($x >= $column_east ? "east" : "centre")}]
+# Registers and clock gates to the tap of their region
+set tap_loads {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_trunk_root_buffer"} continue
+    lassign [clock_centre [$iterm getInst]] x y
+    set tap clock_trunk_tap_[join [clock_region $x $y] _]
     $iterm disconnect
-    $iterm connect [$block findNet clock_trunk_tap_$tap]
+    $iterm connect [$block findNet $tap]
     dict incr tap_loads $tap
 }
-flow_note "cts: trunk of [llength $trunk_cells] buffers, taps take $tap_loads loads"
+flow_note "cts: trunk of [llength $trunk_cells] inverters, [dict size $tap_loads] taps with [tcl::mathfunc::min {*}[dict values $tap_loads]] to [tcl::mathfunc::max {*}[dict values $tap_loads]] loads"
 detailed_placement
 foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
 
 # Leaf trees below the taps and the gated clocks, and the clk_ring tree
 # Nets behind the clock gates are listed too, since the tree builder keeps every net off the list as it is.
-# The gated trees are built first, so that the tap trees can allow for the delay behind each gate.
-set roots [lmap tap {west centre east} { $block findNet clock_trunk_tap_$tap }]
-lappend roots [[$block findBTerm clk_ring] getNet]
-set gated_nets {}
-foreach net $roots {
-    lappend gated_nets {*}[lmap gated [lindex [clock_cone $net] 1] { $gated getName }]
-}
-set root_nets [lmap net $roots { $net getName }]
-flow_note "cts: trees on [llength $gated_nets] gated nets, then on [llength $root_nets] roots"
+# The gated trees are built first, so that the tap trees can allow for the delay behind each gate. The tree
+# builder sizes on the maximum rules' wire values, so that the leaves keep their edges there too.
+set tap_nets [lsort [dict keys $tap_loads]]
+set gated_nets [lmap gate [clock_gates] { [[$gate findITerm GCLK] getNet] getName }]
 set fanout_limit 8
 # The slew aim at the registers is eased from the builder's own 84 ps. The builder still gives nearly every cluster
 # of eight registers an sg13g2_inv_16, so the leaves of each call are sized down before the next call balances on
 # them.
 set leaf_slew 0.15
+set tree_net_bound 400
 set leaf_cells {sg13g2_inv_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_4 sg13g2_buf_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_4}
-clock_tree_synthesis -clk_nets [lreverse $gated_nets] -sink_clustering_size $fanout_limit -max_skew 0 \
-    -root_buf sg13g2_buf_16 -max_slew $leaf_slew
+clock_estimate maximum
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $fanout_limit -max_skew 0 \
+    -root_buf sg13g2_buf_8 -max_slew $leaf_slew -distance_between_buffers $tree_net_bound
 flow_note "cts: [clock_size_leaves $leaf_cells] leaf cells of the gated trees sized down"
+
+# Keep each gate's output short
+# The gate is a weak cell, so it goes beside the root buffer of its tree rather than at its registers' centroid.
+flow_note "cts: [clock_gates_to_roots] clock gates moved beside their tree's root buffer"
 detailed_placement
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $fanout_limit -max_skew 0 \
-    -root_buf sg13g2_buf_16 -max_slew $leaf_slew
+clock_estimate maximum
+clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $fanout_limit -max_skew 0 \
+    -root_buf sg13g2_buf_16 -max_slew $leaf_slew -distance_between_buffers $tree_net_bound
 flow_note "cts: [clock_size_leaves $leaf_cells] leaf cells of the tap trees sized down"
 set ::clock_tree_built 1
 detailed_placement
-estimate_parasitics -placement
+clock_estimate fitted
 flow_constrain
 
 # Balance the taps
-# A buffer goes in front of the earliest tap while the taps' mean register clocks spread by more than about one
-# such buffer.
+# Delay cells go in front of the root buffers of the earlier taps, beside them, until the taps' mean register
+# clocks lie within the aim at slow.
 set tap_aim 0.08
-set tap_delay_cell sg13g2_buf_8
-for {set count 0} {$count <= 8} {incr count} {
-    set means {}
-    foreach tap {west centre east} {
-        dict set means $tap [clock_mean_below [$block findNet clock_trunk_tap_$tap] clk_core slow]
+set tap_delay_cell sg13g2_buf_4
+set tap_delay_step 0.15
+set tap_delays 0
+set tap_roots {}
+foreach tap $tap_nets {
+    set loads {}
+    foreach iterm [[$block findNet $tap] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
     }
-    set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
-    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-    flow_note [format "cts: tap means at slow %s, spread %.3f ns" [lmap value $means { expr {[string is double $value] ? [format %.3f $value] : $value} }] $spread]
-    if {$spread <= $tap_aim || $count == 8} break
-    set delay_name clock_trunk_${early}_delay_[expr {$count + 1}]
-    lappend trunk_cells [clock_delay_before [$block findInst clock_trunk_tap_${early}_buffer] $tap_delay_cell $delay_name]
-    lappend trunk_nets $delay_name
+    if {[llength $loads] != 1} { error "cts: tap $tap drives [llength $loads] cells, not its root buffer alone" }
+    dict set tap_roots $tap [lindex $loads 0]
+}
+for {set round 0} {$round <= 3} {incr round} {
+    set means {}
+    foreach tap $tap_nets {
+        dict set means $tap [clock_mean_below [$block findNet $tap] clk_core slow]
+    }
+    set late [tcl::mathfunc::max {*}[dict values $means]]
+    set spread [expr {$late - [tcl::mathfunc::min {*}[dict values $means]]}]
+    flow_note [format "cts: tap means at slow %.3f to %.3f ns, spread %.3f ns, %d delay cells" \
+        [tcl::mathfunc::min {*}[dict values $means]] $late $spread $tap_delays]
+    if {$spread <= $tap_aim || $round == 3} break
+    dict for {tap mean} $means {
+        set count [expr {int(round(($late - $mean) / $tap_delay_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            incr tap_delays
+            lappend trunk_cells [clock_delay_before [dict get $tap_roots $tap] $tap_delay_cell ${tap}_delay_$tap_delays]
+        }
+    }
     detailed_placement
-    estimate_parasitics -placement
+    clock_estimate fitted
 }
 
-# Memory tree
-# The memory clock pins get a tree of their own, balanced among themselves, from a root that hangs on the split.
-set split [$block findInst clock_trunk_split_buffer]
-lassign [$split getLocation] split_x split_y
-set memory_root [clock_buffer memory_clock_root sg13g2_buf_8 [expr {$split_x - [flow_dbu 20.0]}] $split_y \
-    [$block findNet clock_trunk_split]]
-foreach {iterm net} $memory_pins { $iterm connect [[$memory_root findITerm X] getNet] }
+# Memory branches
+# Each group of memory clock pins hangs by a buffer of its own on the output of the root buffer of the tap that
+# holds it, beside that buffer.
+set memory_groups {}
+foreach {iterm net} $memory_pins {
+    lassign [clock_centre [$iterm getInst]] x y
+    set group [expr {[string match g_engine* [[$iterm getInst] getName]] ? "engine" : "slot"}]_[expr {[flow_um $y] < $middle ? 0 : 1}]
+    dict lappend memory_groups $group $iterm
+}
+set memory_roots {}
+dict for {group iterms} $memory_groups {
+    set pin [[lindex $iterms 0] getBBox]
+    set root [dict get $tap_roots clock_trunk_tap_[join [clock_region [$pin xMin] [$pin yMin]] _]]
+    lassign [$root getLocation] x y
+    set branch [clock_buffer memory_clock_$group sg13g2_buf_16 [expr {$x + [flow_dbu 10.0]}] $y [[$root findITerm X] getNet]]
+    foreach iterm $iterms { $iterm connect [[$branch findITerm X] getNet] }
+    dict set memory_roots $group $branch
+}
 detailed_placement
-clock_tree_synthesis -clk_nets memory_clock_root -sink_clustering_size $fanout_limit -max_skew 0
-detailed_placement
-estimate_parasitics -placement
-flow_constrain
+clock_estimate fitted
 
 # Balance the memory clocks against the registers
-# A buffer goes between the split and the taps while the memory clock leads by less than the aim less one step,
-# or behind the memory root while it leads by more than the aim and one step, so that the lead ends within
-# 0.65 to 0.85 ns at the slow corner.
+# Delay cells go in front of each branch's buffer, beside it, while its lead is over the aim on either set of
+# wire values. Their short wires keep that part of the lead the same on both extractions.
 set lead_window {0.6 0.9}
-set lead_aim 0.75
-set root_delay_cell sg13g2_buf_8
-set root_delay_step 0.1
-set root_buffers {}
-set memory_driver $memory_root
-for {set count 0} {$count <= 10} {incr count} {
+set lead_aim {0.62 0.82}
+set memory_delay_cell sg13g2_buf_4
+set memory_delay_step 0.13
+set memory_delays 0
+proc memory_leads {kind} {
+    clock_estimate $kind
     set mean [dict get [clock_insertion clk_core slow] mean]
-    set leads [clock_lead [dict keys [dict create {*}$memory_pins]] $mean slow]
-    set low [tcl::mathfunc::min {*}$leads]
-    set high [tcl::mathfunc::max {*}$leads]
-    set lead [expr {($low + $high) / 2}]
-    flow_note [format "cts: %d root buffers, registers at %.3f ns, memories lead by %.3f to %.3f ns" $count $mean $low $high]
-    if {$count == 10} break
-    if {$lead < $lead_aim - $root_delay_step} {
-        set delay [clock_delay_ahead [$block findNet clock_trunk_split] $root_delay_cell clock_trunk_split_delay_[expr {$count + 1}] \
-            [list memory_clock_root_buffer]]
-        lappend root_buffers $delay
-        lappend trunk_nets clock_trunk_split_delay_[expr {$count + 1}]
-    } elseif {$lead > $lead_aim + $root_delay_step} {
-        set memory_driver [clock_delay_behind $memory_driver $root_delay_cell memory_clock_delay_[expr {$count + 1}]]
-        lappend root_buffers $memory_driver
-    } else {
-        break
+    set leads {}
+    dict for {group iterms} $::memory_groups {
+        dict set leads $group [clock_lead $iterms $mean slow]
     }
+    return $leads
+}
+# A group whose lead is short of the aim on the fit hangs on the root buffer's input instead, ahead of it.
+set fitted [memory_leads fitted]
+dict for {group branch} $memory_roots {
+    if {[tcl::mathfunc::min {*}[dict get $fitted $group]] >= [lindex $lead_aim 0]} continue
+    set input [$branch findITerm A]
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set root [$iterm getInst] }
+    }
+    $input disconnect
+    $input connect [[$root findITerm A] getNet]
+    flow_note "cts: memory group $group hangs ahead of [$root getName]"
+}
+for {set round 0} {$round <= 6} {incr round} {
+    set fitted [memory_leads fitted]
+    set maximum [memory_leads maximum]
+    set changed 0
+    dict for {group branch} $memory_roots {
+        set low [tcl::mathfunc::min {*}[dict get $fitted $group] {*}[dict get $maximum $group]]
+        set high [tcl::mathfunc::max {*}[dict get $fitted $group] {*}[dict get $maximum $group]]
+        flow_note [format "cts: memory group %s leads by %s ns on the fit and %s ns on the maximum rules" $group \
+            [lmap lead [dict get $fitted $group] { format %.3f $lead }] [lmap lead [dict get $maximum $group] { format %.3f $lead }]]
+        if {$round == 6} continue
+        set over [expr {max([tcl::mathfunc::max {*}[dict get $fitted $group]] - [lindex $lead_aim 1], $high - [lindex $lead_window 1] + 0.05)}]
+        set room [expr {$low - [lindex $lead_aim 0]}]
+        set count [expr {min(int(ceil($over / $memory_delay_step)), int(floor($room / $memory_delay_step)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            incr memory_delays
+            lappend trunk_cells [clock_delay_before $branch $memory_delay_cell memory_clock_${group}_delay_$memory_delays]
+            set changed 1
+        }
+    }
+    if {!$changed} break
     detailed_placement
-    estimate_parasitics -placement
 }
-if {$low < [lindex $lead_window 0] || $high > [lindex $lead_window 1]} {
-    flow_note [format "cts: memory clock lead %.3f to %.3f ns lies outside %s ns" $low $high $lead_window]
+clock_estimate fitted
+flow_note "cts: $memory_delays memory delay cells"
+
+# Trunk of clk_ring
+# A root buffer beside the pin, and repeaters at most 650 um apart along the way to the centroid of its registers,
+# where the tree builder makes the leaf tree.
+set ring_net [[$block findBTerm clk_ring] getNet]
+set ring_loads {}
+foreach iterm [$ring_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend ring_loads $iterm }
 }
-set_dont_touch [get_cells [lmap buffer [concat $memory_root $root_buffers $trunk_cells] { $buffer getName }]]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_loads {
+    lassign [clock_centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + [flow_um $x]}]
+    set sum_y [expr {$sum_y + [flow_um $y]}]
+}
+set ring_x [expr {$sum_x / [llength $ring_loads]}]
+set ring_y [expr {$sum_y / [llength $ring_loads]}]
+set ring_pin [[$block findBTerm clk_ring] getBBox]
+# The trunk runs 50 um south of the pin's row, clear of the clk_core spine.
+set ring_pin_y [expr {[flow_um [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2}]] - 50.0}]
+set ring_length [expr {$ring_x - 10.0 + abs($ring_y - $ring_pin_y)}]
+set ring_stages [expr {int(ceil($ring_length / 650.0))}]
+set ring_input $ring_net
+set ring_cells {}
+set ring_nets {}
+for {set stage 0} {$stage <= $ring_stages} {incr stage} {
+    set along [expr {$stage * $ring_length / $ring_stages}]
+    if {$along <= $ring_x - 10.0} {
+        set x [expr {10.0 + $along}]
+        set y $ring_pin_y
+    } else {
+        set x $ring_x
+        set y [expr {$ring_pin_y + ($ring_y > $ring_pin_y ? 1 : -1) * ($along - ($ring_x - 10.0))}]
+    }
+    set cell [clock_buffer clock_ring_trunk_$stage sg13g2_buf_16 [flow_dbu $x] [flow_dbu $y] $ring_input]
+    lappend ring_cells $cell
+    lappend ring_nets clock_ring_trunk_$stage
+    set ring_input [$block findNet clock_ring_trunk_$stage]
+}
+foreach iterm $ring_loads {
+    $iterm disconnect
+    $iterm connect $ring_input
+}
+detailed_placement
+clock_estimate maximum
+clock_tree_synthesis -clk_nets [list [$ring_input getName]] -sink_clustering_size $fanout_limit -max_skew 0 \
+    -root_buf sg13g2_buf_8 -max_slew $leaf_slew -distance_between_buffers $tree_net_bound
+flow_note "cts: clk_ring trunk of [llength $ring_cells] buffers over [format %.0f $ring_length] um, [clock_size_leaves $leaf_cells] leaf cells sized down"
+detailed_placement
+
+# Repair clock edges on the maximum rules' values
+# The aim keeps 50 ps below the transition limit for the difference between the estimate and the extraction.
+set tree_slew_aim [expr {$clock_slew_limit - 0.05}]
+for {set round 1} {$round <= 3} {incr round} {
+    clock_estimate maximum
+    set count [clock_repair_slews $tree_slew_aim]
+    flow_note "cts: round $round of the edge repair sized up $count clock cells"
+    if {!$count} break
+    detailed_placement
+}
+clock_estimate fitted
+set_dont_touch [get_cells [lmap cell [concat $trunk_cells $ring_cells [dict values $memory_roots]] { $cell getName }]]
 
 # Trunk nets to their rule and layers, kept by the repairs
-foreach net $trunk_nets {
+set ruled_nets [concat $trunk_nets [lrange $ring_nets 0 end-1]]
+foreach net $ruled_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
-set_net_routing -layers $trunk_layers [get_nets $trunk_nets]
-set_dont_touch [get_nets $trunk_nets]
+set_net_routing -layers $trunk_layers [get_nets $ruled_nets]
+set_dont_touch [get_nets $ruled_nets]
 
 # Repair behind the tree
 # The constraints are read again, so that the port budgets count from the mean register clock.
@@ -182,7 +301,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-estimate_parasitics -placement
+clock_estimate fitted
 
 # Report the lead of each memory clock pin
 set lead_file [open $build_dir/reports/cts.memory_clock.txt w]
@@ -201,14 +320,18 @@ flow_note [format "cts: memory clocks lead the registers by %.3f to %.3f ns" [tc
 flow_figure cts memory_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$leads]]
 flow_figure cts memory_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$leads]]
 
-# Clock figures at each corner
-foreach corner {slow fast} {
-    foreach clock {clk_core clk_ring} {
-        set figures [clock_insertion $clock $corner]
-        flow_figure cts ${clock}_${corner}_latency_max_ns [format %.3f [dict get $figures most]]
-        flow_figure cts ${clock}_${corner}_spread_ns [format %.3f [dict get $figures spread]]
-        flow_note [format "cts: %s at %s: %d registers, latest %.3f ns, spread %.3f ns" $clock $corner \
-            [dict get $figures count] [dict get $figures most] [dict get $figures spread]]
+# Clock figures at each corner, on both sets of wire values
+foreach kind {maximum fitted} {
+    clock_estimate $kind
+    foreach corner {slow fast} {
+        foreach clock {clk_core clk_ring} {
+            set figures [clock_insertion $clock $corner]
+            set suffix [expr {$kind eq "fitted" ? "" : "_maximum"}]
+            flow_figure cts ${clock}_${corner}_latency_max_ns$suffix [format %.3f [dict get $figures most]]
+            flow_figure cts ${clock}_${corner}_spread_ns$suffix [format %.3f [dict get $figures spread]]
+            flow_note [format "cts: %s at %s on the %s values: %d registers, latest %.3f ns, spread %.3f ns" $clock $corner \
+                $kind [dict get $figures count] [dict get $figures most] [dict get $figures spread]]
+        }
     }
 }
 report_clock_skew -digits 3 > $build_dir/reports/cts.skew.txt

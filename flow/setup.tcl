@@ -67,3 +67,10 @@ set routed_hold_margin 0.05
 
 # Floorplan
 set bus_channel_um 130.0
+
+# Clock distribution
+# The kit's maximum extraction rules have 1.18 times the sheet resistance of the rules that the sign-off reads,
+# and gave 2.26 times the wire capacitance of the sign-off's own extraction at slow over the 3,451 clock nets of
+# run r28. The tree is built and balanced on both sets of values.
+set max_rules_scale {resistance 1.18 capacitance 2.26}
+set clock_slew_limit 0.25
