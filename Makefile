@@ -171,7 +171,8 @@ cat $(2)/figures.txt; \
 exit $$status
 endef
 
-.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad clock-sensitivity
+.PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad check-clocks-max \
+    clock-sensitivity
 
 check-scan:
 	$(CHECK_SIM_ENV) scripts/scan_shift_sim $(BUILD)/final/$(TOP).v $(BUILD)/reports/scan_chains.txt $(CHECK_BUILD)/scan
@@ -223,6 +224,31 @@ check-clocks: parasitics
 	@mkdir -p $(CHECK_BUILD)/clocks
 	cp $(BUILD)/final/$(TOP).odb $(CHECK_BUILD)/clocks/$(TOP).odb
 	@$(call clock_sessions,$(CHECK_BUILD)/clocks/$(TOP).odb,$(CHECK_BUILD)/clocks,$(CLOCK_MODES),$(CLOCK_CORNERS),$(CLOCK_SIGNOFF_SPEF))
+
+# The clock limits at slow on the kit's maximum extraction rules, in both modes
+# A chip may time the block with these rules, so the tree must meet its limits on them too. A miss under a key
+# that signoff/pending lists (clocks_max_latency, _skew, _lead or _slew) is printed as open. CLOCK_MAX_DATABASE
+# names another layout to check.
+CLOCK_MAX_DATABASE ?= $(BUILD)/final/$(TOP).odb
+
+check-clocks-max: final
+	@mkdir -p $(CHECK_BUILD)/clocks_max
+	cp $(CLOCK_MAX_DATABASE) $(CHECK_BUILD)/clocks_max/$(TOP).odb
+	@rm -f $(CHECK_BUILD)/clocks_max/figures.txt $(CHECK_BUILD)/clocks_max/*.status
+	@for mode in $(CLOCK_MODES); do \
+	    echo "check-clocks-max: $$mode at slow on the maximum rules, log in $(CHECK_BUILD)/clocks_max/$${mode}_slow.log"; \
+	    ( env CLOCK_MODE=$$mode CLOCK_CORNER=slow CLOCK_DATABASE=$(CHECK_BUILD)/clocks_max/$(TOP).odb \
+	        CLOCK_OUT=$(CHECK_BUILD)/clocks_max CLOCK_PARASITICS=deck CLOCK_PENDING=signoff/pending \
+	        CLOCK_KEY_PREFIX=clocks_max $(CLOCK_COMMAND) scripts/clock_report.tcl \
+	        > $(CHECK_BUILD)/clocks_max/$${mode}_slow.log 2>&1; echo $$? > $(CHECK_BUILD)/clocks_max/$$mode.status ) & \
+	done; wait
+	@status=0; for mode in $(CLOCK_MODES); do \
+	    grep -E '^(PASS|FAIL|OPEN) |^clocks: ' $(CHECK_BUILD)/clocks_max/$${mode}_slow.log || { echo "FAIL  no report for $$mode, see the log"; status=1; }; \
+	    [ "$$(cat $(CHECK_BUILD)/clocks_max/$$mode.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	echo "mode  corner  clock      regs  first latest   skew lead_lo lead_hi   slew verdict"; \
+	cat $(CHECK_BUILD)/clocks_max/figures.txt; \
+	exit $$status
 
 # The same figures with the kit's extraction rules of each corner in place of the sign-off's parasitics
 # They show how far the clock figures move with the extraction, and pass or fail nothing. Only a missing report fails.

@@ -16,7 +16,7 @@ equiv: final
 
 # What the README names as the test command
 ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
-    check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
+    check-clocks-max check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, the project's own checks, the hand-off folder and the whole sign-off
@@ -25,7 +25,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@test -n "$(RUN)" || { echo "signoff: name the run, for example RUN=r25"; exit 1; }
-	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks check-views check-abutment check-outline check-stack
+	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks check-clocks-max check-views check-abutment check-outline check-stack
 	$(MAKE) handoff RUN=$(RUN)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 

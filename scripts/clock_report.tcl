@@ -14,7 +14,30 @@ proc pass {text} {
     puts "PASS  $text"
 }
 
-proc miss {text} {
+# Rows of the pending list that this report may meet, as glob patterns of keys
+# A miss under a listed key is printed as open and does not fail the report.
+set listed {}
+if {[info exists ::env(CLOCK_PENDING)]} {
+    set channel [open $::env(CLOCK_PENDING)]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend listed [lindex [split $line] 0]
+    }
+    close $channel
+}
+set opens 0
+set key_prefix [expr {[info exists ::env(CLOCK_KEY_PREFIX)] ? $::env(CLOCK_KEY_PREFIX) : "clocks"}]
+
+proc miss {text {key ""}} {
+    set key "${::key_prefix}_$key"
+    foreach row $::listed {
+        if {$key ne "${::key_prefix}_" && [string match $row $key]} {
+            puts "OPEN  $text (listed as $row in the pending list)"
+            incr ::opens
+            return
+        }
+    }
     incr ::misses
     puts "FAIL  $text"
 }
@@ -158,13 +181,13 @@ foreach clock {clk_core clk_ring} {
 
     if {[llength $over]} {
         miss [format "%s: %d registers over the insertion delay limit of %.1f ns, latest %.3f ns at %s, %s" $clock \
-            [llength $over] $latency_limit $latest [lindex $over 0 0] $scene]
+            [llength $over] $latency_limit $latest [lindex $over 0 0] $scene] latency
         foreach entry $over { puts $report [format "  over the limit: %-60s %7.3f" [lindex $entry 0] [lindex $entry 2]] }
     } else {
         pass [format "%s: insertion delay at every register %.3f ns or less, limit %.1f ns, %s" $clock $latest $latency_limit $scene]
     }
     if {$skew > $skew_limit} {
-        miss [format "%s: skew over registers %.3f ns, over the limit of %.1f ns, %s" $clock $skew $skew_limit $scene]
+        miss [format "%s: skew over registers %.3f ns, over the limit of %.1f ns, %s" $clock $skew $skew_limit $scene] skew
     } else {
         pass [format "%s: skew over registers %.3f ns, limit %.1f ns, %s" $clock $skew $skew_limit $scene]
     }
@@ -196,7 +219,7 @@ set lead_high [expr {[llength $leads] ? [tcl::mathfunc::max {*}$leads] : "nan"}]
 if {$corner eq "slow" && [llength $leads]} {
     lassign $lead_window low high
     if {$lead_low < $low || $lead_high > $high} {
-        miss [format "memory clock lead %.3f to %.3f ns, outside %.1f to %.1f ns, %s" $lead_low $lead_high $low $high $scene]
+        miss [format "memory clock lead %.3f to %.3f ns, outside %.1f to %.1f ns, %s" $lead_low $lead_high $low $high $scene] lead
     } else {
         pass [format "memory clock lead %.3f to %.3f ns, within %.1f to %.1f ns, %s" $lead_low $lead_high $low $high $scene]
     }
@@ -278,7 +301,7 @@ if {[dict size $clock_path_limits]} {
     set limit_text "the Liberty's limits (the constraints set no clock-path limit)"
 }
 if {$clock_path_misses || $tree_violations} {
-    miss "[expr {max($clock_path_misses, $tree_violations)}] clock tree pins over $limit_text, $scene"
+    miss "[expr {max($clock_path_misses, $tree_violations)}] clock tree pins over $limit_text, worst [format %.3f $worst_slew] ns at [string map {\\ ""} $worst_pin], $scene" slew
 } else {
     pass [format "clock tree pin slew within %s, worst %.3f ns, %s" $limit_text $worst_slew $scene]
 }
@@ -291,7 +314,7 @@ foreach clock {clk_core clk_ring} {
     puts $channel [format "%-5s %-7s %-8s %6d %6.3f %6.3f %6.3f %6s %6s %6.3f %s" $mode $corner $clock $count $earliest \
         $latest $skew [expr {$clock eq "clk_core" && [llength $leads] ? [format %.3f $lead_low] : "-"}] \
         [expr {$clock eq "clk_core" && [llength $leads] ? [format %.3f $lead_high] : "-"}] [dict get $worst_by_clock $clock] \
-        [expr {$misses ? "miss" : "met"}]]
+        [expr {$misses ? "miss" : ($opens ? "open" : "met")}]]
 }
 close $channel
 close $report
@@ -300,4 +323,8 @@ if {$misses} {
     puts "clocks: $scene, $misses misses, see $out_dir/clocks_${mode}_$corner.txt"
     exit 1
 }
-puts "clocks: $scene, every limit met"
+if {$opens} {
+    puts "clocks: $scene, $opens listed open, every other limit met"
+} else {
+    puts "clocks: $scene, every limit met"
+}
