@@ -223,3 +223,88 @@ and leaf trees built from a list of nets with no rule for the clock gates.
      - minor
      - None needed: the tree builder places around obstructions, and the trunk's own wires run on Metal4 and Metal5 above the keep-out's Metal1 to Metal4.
      - router DRC, run r21
+
+Clock distribution of release 1.2
+---------------------------------
+
+The H-tree plan of release 1.2 was handed, with the specification alone, to a
+reviewer who had no part in it, who worked its numbers from the kit's Liberty,
+LEF and extraction rules and tried to break it. The plan then had a trunk of
+``sg13g2_buf_16`` cells with a tap buffer at each of the 16 taps, memory
+branches that hung on the eighth-level nodes with delay cells behind their
+buffers, and a bound of 450 um on leaf tree nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The registers' side of an SRAM's lead is mostly wire, and the branch side was to be cell delay, so the lead grows by 0.17 to 0.35 ns from the sign-off's parasitics to the maximum rules. A lead of 0.80 ns on the first lands at 0.89 to 1.15 ns on the second, and delay cells can only shorten it.
+     - serious
+     - Each branch hangs on the root buffer of its tap's leaf tree, so that its lead is the rest of that tree and grows with the extraction as the tree does. A group whose lead is short hangs on the root buffer's input, and delay cells trim only what is over the aim on either set of wire values.
+     - ``make check-clocks`` and ``make check-clocks-max`` (SRAM lead at slow on both extractions), runs r33 and r34
+   * - C2
+     - The lead is taken from the mean register clock, while an SRAM's hold depends on the registers that drive it. A driving register 0.3 ns early needs 0.52 to 0.56 ns of data path to meet the SRAM's address hold at slow with a lead of 0.6 ns.
+     - moderate
+     - None in the tree. The repairs see these paths as they are, and the sign-off times hold at every SRAM input with OCV at slow and fast.
+     - sign-off slack (hold at slow and fast), release runs
+   * - C3
+     - ``sg13g2_slgcp_1`` reaches 0.25 ns at slow with 0.038 pF of load. Eight registers and 100 um of wire give 0.32 ns on the maximum rules.
+     - serious
+     - Each gate drives only the root buffer of its subtree and stands beside it. The tree builder's root for gated trees is ``sg13g2_buf_8``.
+     - ``make check-clocks-max`` (slew at every tree pin), run r33: worst gate output pin below 0.25 ns
+   * - C4
+     - Delay cells behind a strong buffer would leave an ``sg13g2_buf_4`` driving a long net: 560 um and two SRAM clock pins give 0.27 ns at slow on the maximum rules.
+     - serious
+     - Delay cells go in front of the root and branch buffers, beside them, and every branch buffer is ``sg13g2_buf_16``.
+     - ``make check-clocks-max``, run r34
+   * - C5
+     - A bound of 450 um on leaf nets lets an ``sg13g2_buf_4`` with eight registers reach 0.24 ns at slow on the maximum rules.
+     - moderate
+     - The tree builder places no two tree cells more than 400 um apart and sizes the trees on the maximum rules' wire values, and an edge repair sizes up a driver whose net has a pin over 0.20 ns on those values.
+     - ``make check-clocks-max``, runs r32 to r34
+   * - C6
+     - The 0.25 ns limit was derived for the same load at slow and typical, while the maximum rules add 2.2 to 2.6 times the wire capacitance.
+     - minor
+     - The specification now sizes the tree on the maximum rules' values with 50 ps to spare.
+     - ``make check-clocks-max``
+   * - C7
+     - Six ``sg13g2_buf_16`` trunk stages take 0.94 ns on the sign-off's parasitics and 1.21 ns on the maximum rules, which leaves the latest register at about 2.66 ns against 2.7 ns.
+     - moderate
+     - The trunk uses ``sg13g2_inv_16`` (0.04 to 0.11 ns a stage against 0.12 to 0.18 ns), and the tree builder's root buffer serves as the tap.
+     - ``make check-clocks-max`` (latest register), runs r31 to r34
+   * - C8
+     - The trunk is symmetric in geometry only. Trunk nets beside the bus channels have more neighbours than those in open logic, up to 60 to 80 ps between taps at slow on the maximum rules.
+     - moderate
+     - The trunk's rule of twice the spacing keeps its neighbours off, and the tap balance measures the taps after the tree is built.
+     - skew at every corner on both extractions, ``make check-clocks`` and ``make check-clocks-max``
+   * - C9
+     - The taps are balanced at slow on the flow's values only, and balance cells are mostly cell delay, so a balanced tap moves by 30 to 50 ps on other corners and extractions.
+     - moderate
+     - None in the flow. Skew is checked at every corner and mode on the sign-off's parasitics and at slow on the maximum rules.
+     - ``make check-clocks``, ``make check-clocks-max``
+   * - C10
+     - Two copies in a column join scan_out to scan_in with no logic between. With each copy's port registers 0.3 ns from the mean, the join could miss hold.
+     - serious
+     - None in the tree. The abutment check times every link of two copies from the hand-off views, with the allowed clock-pin skew between them.
+     - ``make check-abutment`` (least hold at fast at least 0.3 ns), release runs
+   * - C11
+     - A copied gate's enable reaches copies up to 1.2 mm apart, and the equivalence checks must take several gates for one.
+     - moderate
+     - The repairs time every gate enable (the gating check), and both equivalence checks compare the final netlist.
+     - sign-off slack and equiv, ``make equiv``, release runs
+   * - C12
+     - A ``clk_ring`` trunk beside the ``clk_core`` spine couples two asynchronous clocks.
+     - moderate
+     - The ``clk_ring`` trunk runs 50 um south of its pin's row, and both trunks have the rule of twice the spacing.
+     - router DRC and the clock checks, release runs
+   * - C13
+     - The keep-out lies inside the region of tap (7W/8, 3H/8), so its registers west of the keep-out reach their tree round it.
+     - minor
+     - The tree builder places round obstructions, and the slew check covers every leaf pin.
+     - ``make check-clocks-max``

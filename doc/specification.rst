@@ -478,173 +478,190 @@ Clock distribution
 
 ``clk_core`` enters at the middle of the west edge. From release 1.2 its
 distribution is built from the floorplan in four levels: a repeated H-tree
-trunk to 16 taps, the memory branches, one leaf tree at each tap, and the
-gated subtrees below the leaf trees. W and H are the die's width and height
+trunk to 16 taps, one leaf tree at each tap, the gated subtrees below the
+leaf trees, and four memory branches. W and H are the die's width and height
 (2,614.08 and 1,742.58 um).
 
 Sizes come from the kit's maximum extraction rules at the slow corner, the
 worst case that a chip may time the block with. On the 1.1 layout (run r28)
-they give 0.27 fF/um to a clock wire of single width, 0.31 fF/um to one of
-twice the width and spacing, and 0.26 ohm/um to the latter on Metal4 and
-Metal5, with the vias on top. That is 2.2 times the capacitance of the
-sign-off's own extraction at slow, so a clock tree that is sized on the
-sign-off's parasitics alone gets slow edges and long stages on the maximum
-rules. Release 1.1 showed it: a tap tree of 870 by 1,740 um made a first net
-of 2.87 mm, whose 0.78 pF on the maximum rules gave a slew of 0.64 ns and a
-stage of 0.50 ns.
+these rules gave 2.26 times the wire capacitance of the sign-off's own
+extraction at slow over the 3,451 clock nets: 0.27 fF/um for a clock wire of
+single width and 0.31 fF/um for one of twice the width and spacing. Their
+sheet resistance is 1.18 times that of the sign-off's rules, 0.26 ohm/um for
+a wire of twice the width on Metal4 and Metal5. A tree sized on the
+sign-off's parasitics alone therefore gets slow edges and long stages on the
+maximum rules. Release 1.1 showed this. A tap tree of 870 by 1,740 um made a
+first net of 2.87 mm, whose 0.78 pF on the maximum rules gave a slew of 0.64
+ns and a stage of 0.50 ns.
 
-Clock transition limit. Every pin of a clock tree (buffers, inverters, clock
-gates, SRAM clock pins and register clock pins) must switch in 0.25 ns or
-less, at every corner and mode, on the sign-off's parasitics and, at slow, on
-the kit's maximum rules. The sign-off holds register clock pins to 0.15 ns at
-typical; the kit's cells switch 1.5 to 1.6 times slower at slow than at
-typical for the same load (``sg13g2_buf_16``, ``sg13g2_buf_4``), which gives
-0.23 to 0.24 ns, and the limit rounds that up to 0.25 ns. It keeps each
-stage near its delay for a sharp input, so that stage delays do not grow with
-the wire that the next stage's slew brings. The constraints set it with
-``set_max_transition -clock_path`` on both clocks.
+Clock transition limit
+    Every pin of a clock tree (buffers, inverters, clock gates, SRAM clock
+    pins and register clock pins) must switch in 0.25 ns or less, at every
+    corner and mode, on the sign-off's parasitics and, at slow, on the kit's
+    maximum rules. The sign-off holds register clock pins to 0.15 ns at
+    typical. For the same load the kit's cells switch 1.54 to 1.58 times
+    slower at slow than at typical (``sg13g2_buf_16``, ``sg13g2_buf_4``),
+    which gives 0.23 to 0.24 ns, and the limit rounds that up to 0.25 ns. The
+    maximum rules add wire capacitance on top, so the tree is sized on their
+    values with 50 ps to spare. The constraints set the limit with
+    ``set_max_transition -clock_path`` on both clocks.
 
-Longest net. One ``sg13g2_buf_16`` at slow switches in 0.022 ns plus 0.377 ns
-per pF. A trunk net that ends on two ``sg13g2_buf_16`` inputs (0.032 pF) and
-must stay within half the transition limit, 0.125 ns, on the maximum rules may
-carry up to (0.125 - 0.022) / 0.377 - 0.032 = 0.241 pF of wire, 777 um at 0.31
-fF/um. Its wire adds about 0.5 x 0.26 x 777 ohm x 0.241 pF = 24 ps of its
-own. No clock net of the trunk or the memory branches is longer than 750 um,
-and no net of a leaf tree longer than 450 um, so that a leaf cell of a
-quarter of the drive of ``sg13g2_buf_16`` stays within the same bound.
+Longest trunk net
+    One ``sg13g2_buf_16`` at slow switches in 0.022 ns plus 0.377 ns per pF.
+    A trunk net that ends on two such inputs (0.032 pF) and stays within half
+    the transition limit, 0.125 ns, on the maximum rules may carry up to (0.125
+    - 0.022) / 0.377 - 0.032 = 0.241 pF of wire, 777 um at 0.31 fF/um. Its
+    wire adds about 0.5 x 0.26 x 777 ohm x 0.241 pF = 24 ps of its own. The
+    trunk's inverters drive at least as hard, so no net of the trunk or of the
+    ``clk_ring`` trunk is longer than 750 um.
+
+Longest leaf tree net
+    The tree builder places no two cells of a leaf or gated tree more than 400
+    um apart. An ``sg13g2_buf_8`` at slow switches in about 0.025 ns plus 0.67
+    ns per pF, so 400 um of single-width wire (0.108 pF on the maximum rules)
+    and eight register clock pins (0.022 pF) give about 0.11 ns, and even an
+    ``sg13g2_buf_4`` stays near 0.2 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 14 22 64
 
    * - level
      - cells
      - placement and wiring
    * - root
-     - one ``sg13g2_buf_16``
+     - one ``sg13g2_inv_16``
      - beside the pin, at (10, H/2); drives the first half of the spine
    * - spine
-     - one ``sg13g2_buf_16``
+     - one ``sg13g2_inv_16``
      - at (W/4, H/2); drives the second half of the spine to the centre (W/2, H/2). Each half is W/4, 653.52 um.
    * - centre
-     - two ``sg13g2_buf_16``
+     - two ``sg13g2_inv_16``
      - at (W/2, H/2), one for each arm, W/4 west to (W/4, H/2) and W/4 east to (3W/4, H/2)
    * - arms
-     - two ``sg13g2_buf_16`` at each arm's end
+     - two ``sg13g2_inv_16`` at each arm's end
      - one for each branch, H/4 (435.65 um) south and north to (W/4 or 3W/4, H/4 or 3H/4)
    * - quarters
-     - two ``sg13g2_buf_16`` at each of the 4 ends
-     - one for each branch, W/8 (326.76 um) west and east to (W/8, 3W/8, 5W/8 or 7W/8; H/4 or 3H/4)
+     - two ``sg13g2_inv_16`` at each of the 4 ends
+     - one for each branch, W/8 (326.76 um) west and east to the 8 nodes at (W/8, 3W/8, 5W/8 or 7W/8; H/4 or 3H/4)
    * - eighths
-     - two ``sg13g2_buf_16`` at each of the 8 ends
-     - one for each branch, H/8 (217.82 um) south and north to the 16 taps at (W/8 + k W/4, H/8 + j H/4), k and j from 0 to 3
+     - two ``sg13g2_inv_16`` at each of the 8 nodes
+     - one for each tap, about H/8 (217.82 um) south and north to the root buffer of the tap's leaf tree
    * - taps
-     - one ``sg13g2_buf_16`` at each tap
-     - drives the leaf tree of the tap's region, a rectangle of W/4 by H/4 (653.52 by 435.65 um) centred on the tap
+     - the root buffer of each leaf tree, chosen by the tree builder
+     - near the centre of the tap's region, a rectangle of W/4 by H/4 (653.52 by 435.65 um) centred on (W/8 + k W/4, H/8 + j H/4), k and j from 0 to 3
    * - tap balance
      - ``sg13g2_buf_4``
-     - behind the earlier taps' buffers, at the tap, until the taps' mean register clocks lie within 60 ps at slow
+     - in front of the root buffers of the earlier taps, beside them, until the taps' mean register clocks lie within 80 ps at slow
    * - leaf trees
-     - buffers and inverters chosen by the tree builder, with a slew aim of 150 ps; the cells that drive registers alone are sized down to ``sg13g2_inv_4`` or ``sg13g2_buf_4``
+     - buffers and inverters chosen by the tree builder on the maximum rules' wire values, with a slew aim of 150 ps at the registers; the cells that drive flip-flops alone are sized down to ``sg13g2_inv_4`` or ``sg13g2_buf_4``
      - clusters of at most 8 sinks, the Liberty's fanout limit
    * - clock gates
      - ``sg13g2_slgcp_1``, one copy for each tap region that holds the gate's registers
-     - at the centroid of the registers of its region, each copy with the gate's enable and test enable
+     - beside the root buffer of its gated subtree, so that the weak gate drives a few microns of wire
+   * - edge repair
+     - one size up
+     - for each clock cell whose net has a pin over 0.15 ns at slow on the maximum rules' values, in up to three rounds. The aim keeps 0.10 ns below the limit, since nets that wind round the SRAMs are longer than estimated.
 
-Every path from the pin to a tap passes the same seven buffers (root, spine,
-centre, arm, quarter, eighth, tap) and the same 2,940.8 um of trunk wire
-(W/2 + W/4 + H/4 + W/8 + H/8), by the tree's symmetry. Its longest net is
-W/4, 653.52 um, within the 750 um bound. The trunk nets run on Metal4
-(vertical) and Metal5 (horizontal) with a non-default rule of twice the width
-and twice the spacing, which halves their resistance and keeps their
-neighbours' coupling down, and the trunk cells are kept as placed through
-every repair. The tree's nodes miss the SRAMs and the keep-out: the spine
-runs through the 200 um midline gap of the slot buffer stack, the arms' east
-end stands 34 um west of the keep-out, and the taps and quarter ends beside
-the slot buffer stack stand 28 um outside it, in the bus channels.
+Every path from the pin to a tap passes the same six inverters and the same
+2,940.8 um of trunk wire (W/2 + W/4 + H/4 + W/8 + H/8), by the tree's
+symmetry, and an even number of inversions. Its longest net is W/4, 653.52
+um. Inverters are used because an ``sg13g2_inv_16`` stage at slow takes 0.04
+to 0.11 ns against 0.12 to 0.18 ns for an ``sg13g2_buf_16`` at the same load.
+The trunk nets run on Metal4 (vertical) and Metal5 (horizontal) with a
+non-default rule of twice the width and twice the spacing, which halves their
+resistance and keeps their neighbours' coupling down, and the trunk cells are
+kept as placed through every repair. The tree's nodes miss the SRAMs and the
+keep-out. The spine runs through the 200 um midline gap of the slot buffer
+stack, the east arm's end stands 34 um west of the keep-out, and the nodes
+beside the slot buffer stack stand 28 um outside it, in the bus channels.
 
 Each register and clock gate takes the tap of the region that holds it. A
 clock gate whose registers lie in more than one region is copied, one copy
-for each region, so that no gated subtree spans more than one region (in 1.1
+for each region, so that no gated subtree spans more than one region. In 1.1
 the engines' gates spanned up to 1,650 by 824 um and the record merge's 706
-by 1,134 um). The copies share the gate's enable and test enable nets; the
-gated clock of each register is the same function of ``clk_core`` and the
-enable, which the equivalence checks prove. The trees below the clock gates
-are built first, so that each tap's tree is balanced against the delay behind
-its gates.
+by 1,134 um. The 64 gates of the RTL become 120. The copies share the gate's
+enable and test enable nets, and the gated clock of each register is the same
+function of ``clk_core`` and the enable, which the equivalence checks prove.
+The trees below the clock gates are built first, so that each tap's tree is
+balanced against the delay behind its gates.
 
-Insertion delay is spent as follows at slow (limit 2.7 ns on both
-extractions; the release aims at 2.5 ns on the sign-off's parasitics):
+Insertion delay is spent as follows at slow. The limit is 2.7 ns on both
+extractions, and the release aims at 2.5 ns on the sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - sign-off parasitics (estimate)
-     - maximum rules (estimate)
-   * - pin to the taps' inputs: six trunk stages
-     - 0.75 ns
-     - 1.0 ns
-   * - tap buffer and balance
-     - 0.1 to 0.2 ns
-     - 0.1 to 0.25 ns
-   * - leaf tree, clock gate and gated subtree (3 to 5 stages)
-     - 0.6 to 0.9 ns
-     - 0.8 to 1.2 ns
-   * - latest register
-     - 1.8 ns or less
-     - 2.4 ns or less
+     - sign-off parasitics
+     - maximum rules
+   * - pin to the taps: six inverters
+     - about 0.7 ns
+     - about 0.9 ns
+   * - tap balance
+     - up to 0.3 ns
+     - up to 0.3 ns
+   * - leaf tree, clock gate and gated subtree
+     - 0.9 to 1.2 ns
+     - 1.1 to 1.6 ns
+   * - latest register (run r32)
+     - 2.157 ns
+     - 2.650 ns
 
-Skew is judged over registers and is at most 0.6 ns; the release aims at 0.3
+Skew is judged over registers and is at most 0.6 ns. The release aims at 0.3
 ns on the sign-off's parasitics and 0.45 ns on the maximum rules. The trunk
-adds none by design; what remains comes from the leaf trees, which span at
+adds little by design. What remains comes from the leaf trees, which span at
 most 653 by 436 um, and from the taps' balance.
 
 At the slow corner an SRAM's read data arrives 5.35 ns after its clock (5.62
 ns with the late derate), and its inputs need up to 1.13 ns of hold. The SRAM
 clock pins are therefore clocked 0.6 to 0.9 ns ahead of the mean register
 clock at the slow corner, on both extractions. They hang on four memory
-branches, one for each group of SRAM clock pins, each an ``sg13g2_buf_8``
-that hangs on the trunk at the input of the nearest eighth-level buffer, the
-same trunk point and arrival for all four:
+branches, one for each group of SRAM clock pins. Each branch is an
+``sg13g2_buf_16`` beside the root buffer of the tap region that holds its
+pins, and drives the pins over one net.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock pins
-     - branch from the eighth-level node at
-     - wire to the pins
+     - tap region
+     - branch hangs on the root buffer's
    * - engine 0
      - ``A_CLK``, ``B_CLK`` at about (351, 139)
-     - (W/8, H/4)
-     - about 320 um
+     - k = 0, j = 0
+     - output
    * - engine 1
      - ``A_CLK``, ``B_CLK`` at about (351, 1,604)
-     - (W/8, 3H/4)
-     - about 320 um
+     - k = 0, j = 3
+     - output
    * - slot buffer 0 and 1
      - ``A_CLK`` at (1,301, 603) and (1,301, 653), across the shared channel
-     - (3W/8, H/4)
-     - about 540 um, through the west bus channel and the shared channel
+     - k = 1, j = 1
+     - input
    * - slot buffer 2 and 3
      - ``A_CLK`` at (1,301, 1,090) and (1,301, 1,140)
-     - (3W/8, 3H/4)
-     - about 540 um
+     - k = 1, j = 2
+     - input
 
-So each SRAM's clock leaves the trunk one stage and one leaf tree ahead of
-the registers, and its lead is the tap stage and leaf tree less its branch.
-The branch stays within the 750 um bound by a buffer part way where its wire
-is longer. The flow puts ``sg13g2_buf_4`` delay cells behind a branch's
-buffer, beside it, until the group's lead lies within 0.65 to 0.80 ns at slow
-on the flow's estimate; short wires between delay cells keep that part of the
-lead the same on both extractions. The offset is designed, so skew is judged
-over registers and not over SRAM clock pins. Read data is captured in a
-register beside the pins with no logic in between.
+The lead of an SRAM is then the part of its tap's leaf tree below the branch
+point, less the branch. Most of both is wire, so the lead grows with the
+extraction about as the leaf tree does, by 10 to 20% from the sign-off's
+parasitics to the maximum rules, and a lead of 0.62 to 0.75 ns on the first
+stays within 0.9 ns on the second. The flow hangs a group on the root
+buffer's input where its lead on the sign-off's values falls short of 0.62
+ns, and puts ``sg13g2_buf_4`` delay cells (about 0.13 ns each) in front of a
+branch buffer, beside it, while its lead is over 0.82 ns on those values or
+over 0.85 ns on the maximum rules' values and stays at 0.62 ns or more on
+both. The offset is designed, so skew is judged over
+registers and not over SRAM clock pins. Read data is captured in a register
+beside the pins with no logic in between.
 
 ``clk_ring`` enters beside ``clk_core``. It has a root buffer beside its pin
-and a repeated trunk of ``sg13g2_buf_16`` cells at most 650 um apart to the
-centroid of its 51 registers, where the tree builder makes its leaf tree.
+and a trunk of ``sg13g2_buf_16`` cells at most 650 um apart, 50 um south of
+the pin's row and so clear of the ``clk_core`` spine, to the centroid of its
+51 registers, where the tree builder makes its leaf tree.
 
 Both trees are checked at slow on the kit's maximum rules in ``func`` and
 ``shift`` (latest register, skew, SRAM lead and every tree pin's slew against
