@@ -550,9 +550,12 @@ Longest leaf tree net
    * - taps
      - the root buffer of each leaf tree, chosen by the tree builder
      - near the centre of the tap's region, a rectangle of W/4 by H/4 (653.52 by 435.65 um) centred on (W/8 + k W/4, H/8 + j H/4), k and j from 0 to 3
+   * - band taps
+     - one ``sg13g2_inv_16`` for each band, beside the eighth-level inverter of its region, on the same input
+     - within the slot buffer stack's width (x from 1,008.8 to 1,605.3 um), each band between the stack's SRAMs (south of slot buffer 0, the two shared channels, the midline gap, north of slot buffer 3) has a tap and a leaf tree of its own in each region that it crosses, 16 in all
    * - tap balance
-     - ``sg13g2_buf_4``
-     - in front of the root buffers of the earlier taps, beside them, until the taps' mean register clocks lie within 80 ps at slow
+     - ``sg13g2_buf_4``, about 0.17 ns each at slow
+     - in front of the root buffers of the earlier taps, beside them, where a tap's mean register clock is at least 0.12 ns early at slow, in up to three rounds
    * - leaf trees
      - buffers and inverters chosen by the tree builder on the maximum rules' wire values, with a slew aim of 150 ps at the registers; the cells that drive flip-flops alone are sized down to ``sg13g2_inv_4`` or ``sg13g2_buf_4``
      - clusters of at most 8 sinks, the Liberty's fanout limit
@@ -576,11 +579,15 @@ keep-out. The spine runs through the 200 um midline gap of the slot buffer
 stack, the east arm's end stands 34 um west of the keep-out, and the nodes
 beside the slot buffer stack stand 28 um outside it, in the bus channels.
 
-Each register and clock gate takes the tap of the region that holds it. A
-clock gate whose registers lie in more than one region is copied, one copy
-for each region, so that no gated subtree spans more than one region. In 1.1
+Each register and clock gate takes the tap of the region that holds it, or of
+its band where it lies within the slot buffer stack's width. A tree can reach
+such a band only from the side, so a tree net that took loads in two bands
+would wind round an SRAM: one did in run r34, with 813 um of wire and a slew of
+0.262 ns on the maximum rules. A clock gate whose registers lie in more than
+one region or band is copied, one copy for each, so that no gated subtree
+spans more than one. In 1.1
 the engines' gates spanned up to 1,650 by 824 um and the record merge's 706
-by 1,134 um. The 64 gates of the RTL become 120. The copies share the gate's
+by 1,134 um. The 64 gates of the RTL become 136. The copies share the gate's
 enable and test enable nets, and the gated clock of each register is the same
 function of ``clk_core`` and the enable, which the equivalence checks prove.
 The trees below the clock gates are built first, so that each tap's tree is

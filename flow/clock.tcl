@@ -256,7 +256,34 @@ proc clock_region {x y} {
     list $column $row
 }
 
-# Copy a clock gate for each tap region that holds its loads, each copy at the centroid of its region's loads
+# Band of the slot buffer stack that holds a point in DBU, empty outside the stack's width
+# The stack's SRAMs cut its width into bands that a tree can reach only from the side.
+proc clock_band {x y} {
+    if {![info exists ::stack_edges]} {
+        set ::stack_edges {}
+        set ::stack_span {}
+        foreach inst [flow_find_insts {u_slot_buffer.u_sram_*.u_macro}] {
+            set box [$inst getBBox]
+            lappend ::stack_edges [$box yMax]
+            lappend ::stack_span [$box xMin] [$box xMax]
+        }
+    }
+    if {$x < [tcl::mathfunc::min {*}$::stack_span] || $x > [tcl::mathfunc::max {*}$::stack_span]} { return "" }
+    set band 0
+    foreach edge $::stack_edges {
+        if {$y >= $edge} { incr band }
+    }
+    return $band
+}
+
+# Group of the tap grid that holds a point in DBU: its region, and its band where it lies in the slot buffer stack
+proc clock_group {x y} {
+    set group [join [clock_region $x $y] _]
+    set band [clock_band $x $y]
+    expr {$band eq "" ? $group : "${group}_band_$band"}
+}
+
+# Copy a clock gate for each tap group that holds its loads, each copy at the centroid of its group's loads
 # The largest group keeps the gate. Every copy takes the gate's inputs, and its loads move to a net of its own.
 proc clock_gate_copies {gate} {
     set block [ord::get_db_block]
@@ -264,7 +291,7 @@ proc clock_gate_copies {gate} {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [clock_centre [$iterm getInst]] x y
-        dict lappend groups [clock_region $x $y] $iterm
+        dict lappend groups [clock_group $x $y] $iterm
     }
     set sizes {}
     dict for {region loads} $groups { lappend sizes [list $region [llength $loads]] }
@@ -275,13 +302,13 @@ proc clock_gate_copies {gate} {
         if {$region eq [lindex $order 0]} {
             set copy $gate
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_[join $region _]"]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$region"]
             foreach iterm [$gate getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "GCLK" || [$iterm getNet] eq "NULL"} continue
                 [$copy findITerm $pin] connect [$iterm getNet]
             }
-            set output [odb::dbNet_create $block "[$gate getName]_copy_[join $region _]_clock"]
+            set output [odb::dbNet_create $block "[$gate getName]_copy_${region}_clock"]
             $output setSigType CLOCK
             [$copy findITerm GCLK] connect $output
             foreach iterm $loads {

@@ -67,11 +67,20 @@ foreach arm {0 1} {
 }
 
 # Registers and clock gates to the tap of their region
+# Within the slot buffer stack's width each band between its SRAMs has a tap of its own, an inverter beside the
+# region's on the same node, so that no tree net has to wind round an SRAM.
 set tap_loads {}
 foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clock_trunk_root_buffer"} continue
     lassign [clock_centre [$iterm getInst]] x y
-    set tap clock_trunk_tap_[join [clock_region $x $y] _]
+    set group [clock_group $x $y]
+    set tap clock_trunk_tap_$group
+    if {[$block findNet $tap] eq "NULL"} {
+        set region_tap [$block findInst clock_trunk_tap_[join [clock_region $x $y] _]_buffer]
+        lassign [$region_tap getLocation] tap_x tap_y
+        trunk_buffer tap_$group [[$region_tap findITerm A] getNet] [flow_um $tap_x] \
+            [expr {[flow_um $tap_y] + 3.78 * (1 + [clock_band $x $y])}]
+    }
     $iterm disconnect
     $iterm connect [$block findNet $tap]
     dict incr tap_loads $tap
@@ -113,10 +122,11 @@ flow_constrain
 
 # Balance the taps
 # Delay cells go in front of the root buffers of the earlier taps, beside them, until the taps' mean register
-# clocks lie within the aim at slow.
+# clocks lie within the aim at slow. A tap takes a cell only where it is at least 0.7 of a cell early, so that no
+# tap overtakes the latest by more than 0.3 of a cell.
 set tap_aim 0.08
 set tap_delay_cell sg13g2_buf_4
-set tap_delay_step 0.15
+set tap_delay_step 0.17
 set tap_delays 0
 set tap_roots {}
 foreach tap $tap_nets {
@@ -138,7 +148,7 @@ for {set round 0} {$round <= 3} {incr round} {
         [tcl::mathfunc::min {*}[dict values $means]] $late $spread $tap_delays]
     if {$spread <= $tap_aim || $round == 3} break
     dict for {tap mean} $means {
-        set count [expr {int(round(($late - $mean) / $tap_delay_step))}]
+        set count [expr {int(floor(($late - $mean) / $tap_delay_step + 0.3))}]
         for {set index 0} {$index < $count} {incr index} {
             incr tap_delays
             lappend trunk_cells [clock_delay_before [dict get $tap_roots $tap] $tap_delay_cell ${tap}_delay_$tap_delays]

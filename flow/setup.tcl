@@ -58,12 +58,13 @@ set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
 # Timing margins of the repairs
 # Ahead of routing, hold keeps 0.1 ns for the SRAM inputs, whose hold grows with the wires that routing adds. On
 # the fitted wire values the routed flow reads setup 29 to 98 ps worse than the sign-off, and hold 5 to 10 ps
-# better inside the block and 50 to 70 ps better at the input ports (runs r20 and r25). The routed repair aims at
-# release 1.0's sign-off figures, setup +0.304 ns and hold +0.031 ns.
+# better inside the block and 50 to 70 ps better at the input ports (runs r20 and r25). The routed repair keeps
+# 0.3 ns of setup and 0.1 ns of hold, since with 0.05 ns the sign-off read +0.038 ns of hold at scan_out[15] on
+# the 1.2 tree (run r41).
 set setup_margin 0.03
 set hold_margin 0.1
 set routed_setup_margin 0.3
-set routed_hold_margin 0.05
+set routed_hold_margin 0.1
 
 # Floorplan
 set bus_channel_um 130.0
