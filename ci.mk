@@ -12,7 +12,7 @@ ci-model:
 
 # The flow's last netlist against the RTL
 equiv: final
-	tools/equiv.sh $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages rtl/files.f build/equiv
+	tools/equiv.sh $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages rtl/files.f build/equiv $(BUILD)/synth/$(TOP).v
 
 # What the README names as the test command
 ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
@@ -34,7 +34,8 @@ equiv-bad: final
 	@mkdir -p build/equiv_bad
 	python3 -c "import sys; t = open(sys.argv[1]).read(); i = t.index(' sg13g2_nand2_1 '); open(sys.argv[2], 'w').write(t[:i] + ' sg13g2_nor2_1 ' + t[i + 16:])" \
 	    $(BUILD)/final/$(TOP).v build/equiv_bad/broken.v
-	@if tools/equiv.sh build/equiv_bad/broken.v $(BUILD)/synth/stages rtl/files.f build/equiv_bad/work; then \
+	@if tools/equiv.sh build/equiv_bad/broken.v $(BUILD)/synth/stages rtl/files.f build/equiv_bad/work \
+	    $(BUILD)/synth/$(TOP).v; then \
 	    echo "equiv-bad: the broken netlist passed"; exit 1; \
 	fi
 	@echo "equiv-bad: the broken netlist failed, as it must"
