@@ -562,6 +562,9 @@ Longest leaf tree net
    * - clock gates
      - ``sg13g2_slgcp_1``, one copy for each tap region that holds the gate's registers
      - beside the root buffer of its gated subtree, so that the weak gate drives a few microns of wire
+   * - leaf trim
+     - ``sg13g2_buf_2``, about 0.14 ns each at slow, one or two
+     - in front of each leaf cell whose earliest register is more than 0.21 ns ahead of the latest register at slow on the flow's values, as far as the leaf's own latest register allows
    * - edge repair
      - one size up
      - for each clock cell whose net has a pin over 0.15 ns at slow on the maximum rules' values, in up to three rounds. The aim keeps 0.10 ns below the limit, since nets that wind round the SRAMs are longer than estimated.
@@ -655,12 +658,12 @@ pins, and drives the pins over one net.
 The lead of an SRAM is then the part of its tap's leaf tree below the branch
 point, less the branch. Most of both is wire, so the lead grows with the
 extraction about as the leaf tree does, by 10 to 20% from the sign-off's
-parasitics to the maximum rules, and a lead of 0.62 to 0.75 ns on the first
+parasitics to the maximum rules, and a lead of 0.64 to 0.75 ns on the first
 stays within 0.9 ns on the second. The flow hangs a group on the root
-buffer's input where its lead on the sign-off's values falls short of 0.62
+buffer's input where its lead on the sign-off's values falls short of 0.64
 ns, and puts ``sg13g2_buf_4`` delay cells (about 0.13 ns each) in front of a
 branch buffer, beside it, while its lead is over 0.82 ns on those values or
-over 0.85 ns on the maximum rules' values and stays at 0.62 ns or more on
+over 0.85 ns on the maximum rules' values and stays at 0.64 ns or more on
 both. The offset is designed, so skew is judged over
 registers and not over SRAM clock pins. Read data is captured in a register
 beside the pins with no logic in between.

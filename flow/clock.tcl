@@ -372,3 +372,45 @@ proc clock_repair_slews {aim} {
     return $count
 }
 
+
+# Put delay cells in front of each leaf cell whose earliest flip-flop is more than the aim ahead of the latest
+# flip-flop of the clock, as far as its latest flip-flop allows
+proc clock_trim_early {clock corner aim cell step} {
+    set leaves {}
+    set latest 0.0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set mids {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+                set mids {}
+                break
+            }
+            set times [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $clock $corner]
+            if {![llength $times]} {
+                set mids {}
+                break
+            }
+            lappend mids [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+        }
+        if {$driver eq "" || ![llength $mids] || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+        lappend leaves [list $driver [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids]]
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$mids])}]
+    }
+    set bound [expr {$latest - $aim}]
+    set count 0
+    foreach leaf $leaves {
+        lassign $leaf driver early late
+        if {$early >= $bound} continue
+        set cells [expr {min(int(ceil(($bound - $early) / $step)), int(floor(($latest - 0.02 - $late) / $step)), 2)}]
+        for {set index 1} {$index <= $cells} {incr index} {
+            clock_delay_before $driver $cell "[[$driver findITerm A] getNet]_trim_[incr count]"
+        }
+    }
+    return $count
+}

@@ -183,7 +183,7 @@ clock_estimate fitted
 # Delay cells go in front of each branch's buffer, beside it, while its lead is over the aim on either set of
 # wire values. Their short wires keep that part of the lead the same on both extractions.
 set lead_window {0.6 0.9}
-set lead_aim {0.62 0.82}
+set lead_aim {0.64 0.82}
 set memory_delay_cell sg13g2_buf_4
 set memory_delay_step 0.13
 set memory_delays 0
@@ -293,6 +293,17 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$count} break
     detailed_placement
 }
+
+# Trim the earliest leaves
+# Delay cells go in front of the leaf cells whose flip-flops are the earliest, so that the register clocks lie
+# within the aim at slow on the flow's values, which read about 12% below the sign-off's spread.
+set trim_aim 0.21
+set trim_cell sg13g2_buf_2
+set trim_step 0.14
+clock_estimate fitted
+set trims [clock_trim_early clk_core slow $trim_aim $trim_cell $trim_step]
+flow_note "cts: $trims delay cells in front of the earliest leaves"
+detailed_placement
 clock_estimate fitted
 set_dont_touch [get_cells [lmap cell [concat $trunk_cells $ring_cells [dict values $memory_roots]] { $cell getName }]]
 
