@@ -34,6 +34,9 @@ it runs, so a new layout that lands during a run does not change it.
    * - ``make check-clocks``
      - ``build/flow/final/dowitcher.odb``, the sign-off's SPEF of each corner, ``constraints/func.sdc``, ``constraints/shift.sdc``
      - 45 s
+   * - ``make check-clocks-max``
+     - ``build/flow/final/dowitcher.odb``, the kit's maximum extraction rules, ``constraints/func.sdc``, ``constraints/shift.sdc``, ``signoff/pending``
+     - 15 s
    * - ``make check-views``
      - the views in ``build/flow/views/``: netlist, SPEF and Liberty of each corner
      - 3 min
@@ -217,13 +220,14 @@ to the register and SRAM clock pins. The report applies the limits below.
      - the larger of the rising and falling slew at each tree pin
      - the constraints' ``set_max_transition -clock_path`` of the pin's clock where one is set, and the Liberty's limits in any case
 
-The constraints set no clock-path slew limit today, so the tree pins are held
-to the Liberty's limits alone by the timer's own slew check. These are 2.5 ns
-at the cells' pins, and 0.595, 0.476 and 0.38 ns at the SRAM clock pins at
-slow, typical and fast. The report names the worst tree pin and
-the worst register or SRAM clock pin of every session.
+The constraints set a clock-path limit of 0.25 ns on both clocks
+(specification, clock distribution), and the timer's own slew check adds the
+Liberty's limits: 2.5 ns at the cells' pins, and 0.595, 0.476 and 0.38 ns at
+the SRAM clock pins at slow, typical and fast. The report names the worst
+tree pin and the worst register or SRAM clock pin of every session, and lists
+every pin over a limit in its report file.
 
-.. list-table:: Results of run r28, in ns
+.. list-table:: Results of run r44, in ns
    :header-rows: 1
 
    * - corner
@@ -236,68 +240,122 @@ the worst register or SRAM clock pin of every session.
    * - slow
      - clk_core
      - 20,735
-     - 1.866 to 2.162
-     - 0.283
-     - 0.754 to 0.780
-     - 0.351
+     - 1.716 to 1.982
+     - 0.253
+     - 0.692 to 0.739
+     - 0.199
    * - slow
      - clk_ring
      - 51
-     - 0.763 to 0.857
-     - 0.090
-     -
-     - 0.159
-   * - typical
-     - clk_core
-     - 20,735
-     - 1.212 to 1.425
-     - 0.203
-     - 0.497 to 0.502
-     - 0.292
-   * - typical
-     - clk_ring
-     - 51
-     - 0.499 to 0.567
+     - 1.159 to 1.228
      - 0.065
      -
-     - 0.130
+     - 0.150
+   * - typical
+     - clk_core
+     - 20,735
+     - 1.146 to 1.340
+     - 0.185
+     - 0.441 to 0.483
+     - 0.172
+   * - typical
+     - clk_ring
+     - 51
+     - 0.758 to 0.805
+     - 0.045
+     -
+     - 0.103
    * - fast
      - clk_core
      - 20,735
-     - 0.821 to 1.018
-     - 0.188
-     - 0.332 to 0.347
-     - 0.256
+     - 0.829 to 0.984
+     - 0.147
+     - 0.297 to 0.337
+     - 0.157
    * - fast
      - clk_ring
      - 51
-     - 0.346 to 0.398
-     - 0.050
+     - 0.537 to 0.565
+     - 0.027
      -
-     - 0.110
+     - 0.068
 
 The ``func`` and ``shift`` modes gave the same figures, as the clocks take the
-same path in both. Every limit is met. The latest registers of ``clk_core``
-at slow (``u_chip_port.m_chip_tdata[31]`` and the slot buffer's read
-registers, beside the centre tap) are 0.538 ns inside the insertion delay
-limit, and the SRAMs lead by 0.754 to 0.780 ns, inside the window by
-0.12 ns at either end.
+same path in both. Every limit is met, and so are the release's aims of 2.5 ns
+and 0.3 ns at every corner.
+
+Maximum rules
+~~~~~~~~~~~~~
+
+``make check-clocks-max`` runs the same report at slow in ``func`` and
+``shift``, both sessions side by side, with the parasitics extracted from the
+database by the kit's rules of largest resistance and capacitance. A chip may
+time the block with these rules, which give about 2.2 times the wire
+capacitance of the sign-off's extraction, so the tree must meet the same
+limits on them. The check fails on any miss. A miss under a key that
+``signoff/pending`` lists (``clocks_max_latency``, ``clocks_max_skew``,
+``clocks_max_lead`` or ``clocks_max_slew``) is printed as ``OPEN`` and does
+not fail it; the list holds none.
+
+.. list-table:: At slow on the kit's maximum rules, in ns
+   :header-rows: 1
+
+   * - layout
+     - clock
+     - insertion delay
+     - skew
+     - memory lead
+     - worst tree slew
+     - verdict
+   * - 1.1 (run r28)
+     - clk_core
+     - 2.395 to 3.251
+     - 0.815
+     - 0.908 to 0.996
+     - 0.725
+     - fails on all four, 378 tree pins over 0.25 ns
+   * - 1.2 (run r44)
+     - clk_core
+     - 2.090 to 2.467
+     - 0.359
+     - 0.777 to 0.850
+     - 0.235
+     - met
+   * - 1.2 (run r44)
+     - clk_ring
+     - 1.525 to 1.580
+     - 0.053
+     -
+     - 0.164
+     - met
+
+The 1.1 layout is the check's broken input: ``make check-clocks-max
+CLOCK_MAX_DATABASE=`` its database fails in both modes (runs/r31_clock_htree.rst
+gives the lines).
 
 ``make clock-sensitivity`` times the same layout with the kit's extraction
-rules of largest resistance and capacitance at slow (nominal at typical,
-least at fast) in place of the sign-off's parasitics. It judges nothing and
-fails only on a missing report. At slow it reads 3.251 ns for the latest
-register and 0.815 ns of skew (release 1.0: 3.264 and 0.668 ns), at typical
-2.078 and 0.532 ns, and at fast 1.401 and 0.370 ns. The registers on the
-centre tap, whose first tree net carries 2.87 mm of wire, are the latest, and
-the registers behind clock gates, on short local trees, the earliest; the
-larger resistance widens that gap (runs/r25_stack_edge.rst).
+rules of each corner (largest at slow, nominal at typical, least at fast) in
+``func``. It judges nothing and fails only on a missing report.
 
 ``make check-clocks-bad`` breaks a copy of the database in
 ``tests/cases/clock_tree_broken.tcl``. One register is hung on the clock port,
 another behind 20 small buffers, and one SRAM clock pin is moved onto a
 register leaf. The report at slow in ``func`` must fail on insertion delay,
 on skew and on the memory lead.
+
+Equivalence
+-----------
+
+``make equiv`` proves the final netlist equal to the RTL in two steps that
+chain, and fails unless both end with a proof. The synthesized netlist is
+proved against the RTL with registers free, and the final netlist against the
+synthesized one register by register, with copies of a clock gate taken to
+power up alike. Scan is held off (``scan_en`` and ``test_mode`` at 0) and the
+scan outputs are left out of both. Since release 1.2 the layout copies clock
+gates into the tap regions, and a single proof from the RTL found no partner
+for the copies and ran out of its 2,400 s (run r39); the two steps take about
+30 s. ``make equiv-bad`` turns one NAND of the final netlist into a NOR, which
+the second step must fail.
 
 Hand-off views
 --------------

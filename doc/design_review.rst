@@ -232,7 +232,8 @@ reviewer who had no part in it, who worked its numbers from the kit's Liberty,
 LEF and extraction rules and tried to break it. The plan then had a trunk of
 ``sg13g2_buf_16`` cells with a tap buffer at each of the 16 taps, memory
 branches that hung on the eighth-level nodes with delay cells behind their
-buffers, and a bound of 450 um on leaf tree nets.
+buffers, and a bound of 450 um on leaf tree nets. Rows C14 and C15 came from
+the runs that built it.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +248,7 @@ buffers, and a bound of 450 um on leaf tree nets.
      - The registers' side of an SRAM's lead is mostly wire, and the branch side was to be cell delay, so the lead grows by 0.17 to 0.35 ns from the sign-off's parasitics to the maximum rules. A lead of 0.80 ns on the first lands at 0.89 to 1.15 ns on the second, and delay cells can only shorten it.
      - serious
      - Each branch hangs on the root buffer of its tap's leaf tree, so that its lead is the rest of that tree and grows with the extraction as the tree does. A group whose lead is short hangs on the root buffer's input, and delay cells trim only what is over the aim on either set of wire values.
-     - ``make check-clocks`` and ``make check-clocks-max`` (SRAM lead at slow on both extractions), runs r33 and r34
+     - ``make check-clocks`` and ``make check-clocks-max`` (SRAM lead at slow on both extractions), runs r33, r34 and r44
    * - C2
      - The lead is taken from the mean register clock, while an SRAM's hold depends on the registers that drive it. A driving register 0.3 ns early needs 0.52 to 0.56 ns of data path to meet the SRAM's address hold at slow with a lead of 0.6 ns.
      - moderate
@@ -257,7 +258,7 @@ buffers, and a bound of 450 um on leaf tree nets.
      - ``sg13g2_slgcp_1`` reaches 0.25 ns at slow with 0.038 pF of load. Eight registers and 100 um of wire give 0.32 ns on the maximum rules.
      - serious
      - Each gate drives only the root buffer of its subtree and stands beside it. The tree builder's root for gated trees is ``sg13g2_buf_8``.
-     - ``make check-clocks-max`` (slew at every tree pin), run r33: worst gate output pin below 0.25 ns
+     - ``make check-clocks-max`` (slew at every tree pin), runs r33 and r44
    * - C4
      - Delay cells behind a strong buffer would leave an ``sg13g2_buf_4`` driving a long net: 560 um and two SRAM clock pins give 0.27 ns at slow on the maximum rules.
      - serious
@@ -267,7 +268,7 @@ buffers, and a bound of 450 um on leaf tree nets.
      - A bound of 450 um on leaf nets lets an ``sg13g2_buf_4`` with eight registers reach 0.24 ns at slow on the maximum rules.
      - moderate
      - The tree builder places no two tree cells more than 400 um apart and sizes the trees on the maximum rules' wire values, and an edge repair sizes up a driver whose net has a pin over 0.20 ns on those values.
-     - ``make check-clocks-max``, runs r32 to r34
+     - ``make check-clocks-max``, runs r32 to r34 and r44
    * - C6
      - The 0.25 ns limit was derived for the same load at slow and typical, while the maximum rules add 2.2 to 2.6 times the wire capacitance.
      - minor
@@ -308,3 +309,13 @@ buffers, and a bound of 450 um on leaf tree nets.
      - minor
      - The tree builder places round obstructions, and the slew check covers every leaf pin.
      - ``make check-clocks-max``
+   * - C14
+     - A leaf tree net took four loads in the channel between slot buffers 2 and 3 and one in the midline gap. The router joined them round the SRAM with 813 um of wire, 0.262 ns at slow on the maximum rules, which the flow's estimates did not show.
+     - serious
+     - Within the slot buffer stack's width each band between the SRAMs has a tap and a leaf tree of its own, and clock gates are copied per band.
+     - ``make check-clocks-max``, runs r34 and r40 (worst tree slew 0.262 to 0.234 ns)
+   * - C15
+     - With 56 copied clock gates, the proof of the last netlist against the RTL found no partner for the copies and stopped undecided after its 2,400 s budget.
+     - serious
+     - The proof chains two steps, the synthesized netlist against the RTL and the last netlist against the synthesized one with copies of a clock gate allowed.
+     - ``make equiv`` and ``make equiv-bad``, runs r39 and r42

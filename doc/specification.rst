@@ -605,18 +605,18 @@ extractions, and the release aims at 2.5 ns on the sign-off's parasitics.
    * - part
      - sign-off parasitics
      - maximum rules
-   * - pin to the taps: six inverters
-     - about 0.7 ns
-     - about 0.9 ns
+   * - pin to the taps: six inverters (run r44)
+     - 0.72 ns
+     - 0.9 to 1.1 ns
    * - tap balance
      - up to 0.3 ns
      - up to 0.3 ns
    * - leaf tree, clock gate and gated subtree
      - 0.9 to 1.2 ns
      - 1.1 to 1.6 ns
-   * - latest register (run r32)
-     - 2.157 ns
-     - 2.650 ns
+   * - latest register (run r44)
+     - 1.982 ns
+     - 2.467 ns
 
 Skew is judged over registers and is at most 0.6 ns. The release aims at 0.3
 ns on the sign-off's parasitics and 0.45 ns on the maximum rules. The trunk

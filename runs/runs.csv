@@ -27,3 +27,17 @@ r27,111622,eco,0.296,0.00,0.101,28,0,n/a,2614.08 x 1742.58,trial: wide rule on 1
 r28,111616,signoff,0.373,0.00,0.057,n/a,0,2329410,2614.08 x 1742.58,make signoff --record from a clean checkout at 486b169: SIGNOFF PASS 29 passed with the extra DRC rules; outline and stack checks pass; 61.8% of the core
 r30,111622,eco,0.292,0.00,0.102,35,0,n/a,2614.08 x 1742.58,CI from a clean checkout at 49f68e0 (8 threads): passed in 28 min 55 s with the outline and stack checks; a first pass beside the sign-off's DRC took 29 min 4 s
 r29,111616,signoff,0.373,0.00,0.057,n/a,0,2329410,2614.08 x 1742.58,release 1.1: make signoff with --release at ba0fa0d from a clean checkout: SIGNOFF PASS, 30 passed incl. record 20 of 20; outline and stack checks pass
+r31,111622,eco,0.305,0.00,0.100,29,0,n/a,2614.08 x 1742.58,1.2 trial: inverter H-tree to 16 taps with gates copied per region; maximum rules 2.650 / skew 0.475 / slew 0.305; sign-off clocks 2.157 / 0.427; base
+r32,111622,eco,0.316,0.00,0.088,35,0,n/a,2614.08 x 1742.58,1.2 trial: gates beside their roots and edge repair; maximum rules 2.784 (8 registers over 2.7) / 0.537 / slew 0.360; sign-off clocks 2.120 / 0.336; kept
+r33,111622,eco,0.298,0.00,0.103,n/a,0,n/a,2614.08 x 1742.58,1.2 trial: tree cells within 400 um; maximum rules 2.612 / 0.407 / lead up to 0.947; kept
+r34,111622,eco,0.267,0.00,0.065,36,0,n/a,2614.08 x 1742.58,1.2 trial: memory lead trim; maximum rules 2.635 / 0.454 / one pin at 0.262 ns; kept
+r35,111622,eco,0.289,0.00,0.071,33,0,n/a,2614.08 x 1742.58,1.2 trial: edge repair aim 0.15 ns; maximum rules 2.703 / 0.553 / slew 0.288; dropped
+r36,111622,eco,0.312,0.00,0.059,n/a,0,n/a,2614.08 x 1742.58,1.2 trial: edge repair before the tap balance; maximum rules 2.690 / 0.503 / slew 0.254; dropped
+r37,111622,eco,0.257,0.00,0.102,35,0,n/a,2614.08 x 1742.58,1.2 trial: split nets of the largest tree cells; maximum rules 2.724 / 0.538 / slew 0.353; dropped
+r38,111622,eco,0.288,0.00,0.103,36,0,n/a,2614.08 x 1742.58,1.2 trial: tree cells within 350 um; maximum rules 2.840 / 0.536 / slew 0.210; dropped
+r39,111622,equiv,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make signoff --release at dc397f6 (r34 layout) from a clean checkout: equivalence with copied gates undecided after 2400 s; stopped
+r40,111622,eco,0.277,0.00,0.104,23,0,n/a,2614.08 x 1742.58,1.2 trial: a tap for each band of the slot buffer stack; maximum rules 2.696 / 0.410 / slew 0.234; kept
+r41,111622,eco,0.296,0.00,0.053,24,0,n/a,2614.08 x 1742.58,1.2 trial: tap balance without overtaking; maximum rules 2.468 / 0.384; sign-off slack +0.341 / +0.038 (scan_out[15]); kept
+r42,111622,eco,0.296,0.00,0.138,24,0,n/a,2614.08 x 1742.58,1.2 trial: routed hold margin 0.1 ns; sign-off slack +0.340 / +0.137; sign-off clocks 1.991 / 0.359; kept
+r43,111622,eco,0.301,0.00,0.133,26,0,n/a,2614.08 x 1742.58,1.2 trial: leaf trim at 0.24 ns; sign-off clocks 1.994 / 0.310; kept
+r44,111622,eco,0.291,0.00,0.137,34,0,n/a,2614.08 x 1742.58,1.2 layout: leaf trim at 0.21 ns and lead aim 0.64 ns; sign-off clocks 1.982 / 0.253; maximum rules 2.467 / 0.359 / slew 0.235; sign-off slack +0.349 / +0.136
