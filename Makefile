@@ -172,7 +172,7 @@ exit $$status
 endef
 
 .PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad check-clocks-max \
-    clock-sensitivity
+    clock-sensitivity slack-sensitivity
 
 check-scan:
 	$(CHECK_SIM_ENV) scripts/scan_shift_sim $(BUILD)/final/$(TOP).v $(BUILD)/reports/scan_chains.txt $(CHECK_BUILD)/scan
@@ -261,6 +261,17 @@ clock-sensitivity:
 	    { echo "clock-sensitivity: a corner gave no figures, see $(CHECK_BUILD)/clocks_deck"; exit 1; }
 	@echo "mode  corner  clock      regs  first latest   skew lead_lo lead_hi   slew verdict"
 	@cat $(CHECK_BUILD)/clocks_deck/figures.txt
+
+# Setup and hold of the whole block with the kit's extraction rules of each corner, in both modes
+# The figures judge nothing; only a missing report fails.
+slack-sensitivity: final
+	@mkdir -p $(CHECK_BUILD)/slack_rules
+	cp $(BUILD)/final/$(TOP).odb $(CHECK_BUILD)/slack_rules/$(TOP).odb
+	@status=0; for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	    env SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_DATABASE=$(CHECK_BUILD)/slack_rules/$(TOP).odb \
+	        $(CLOCK_COMMAND) scripts/slack_rules.tcl > $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -A5 '^slack: .* worst' $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
 
 # The report at slow on a copy of the database with one register on the clock port and one memory clock pin on a
 # register leaf, which must fail on skew, insertion delay and the memory lead

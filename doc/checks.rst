@@ -336,6 +336,11 @@ gives the lines).
 ``make clock-sensitivity`` times the same layout with the kit's extraction
 rules of each corner (largest at slow, nominal at typical, least at fast) in
 ``func``. It judges nothing and fails only on a missing report.
+``make slack-sensitivity`` does the same for the whole block's setup and hold
+at slow (largest rules) and fast (least rules) in both modes, and prints the
+five worst paths of each. The block is closed on the sign-off's parasitics,
+so these figures are a weakness to know, not a target (the release note
+gives them).
 
 ``make check-clocks-bad`` breaks a copy of the database in
 ``tests/cases/clock_tree_broken.tcl``. One register is hung on the clock port,
