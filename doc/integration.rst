@@ -107,22 +107,31 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 1.468 ns of setup at slow
+and the specification's uncertainty, leave at least 1.819 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.385 ns of hold at fast (the scan chains). A copy's clock pin may therefore
-arrive up to 0.38 ns before or after its neighbour's: lateness eats the hold
-margin of the links into the later copy and the setup margin of the links
-out of it, and 0.38 ns is the smaller of the two.
+0.484 ns of hold at fast (the scan chains), run r45. A copy's clock pin may
+therefore arrive up to 0.48 ns before or after its neighbour's: lateness eats
+the hold margin of the links into the later copy and the setup margin of the
+links out of it, and 0.48 ns is the smaller of the two.
+
+The block's clock tree is an H-tree to 16 taps, with the SRAM clock pins
+0.6 to 0.9 ns ahead of the registers (specification, clock distribution). It
+meets the specification's clock limits both on the sign-off's parasitics and
+at slow on the kit's maximum extraction rules, so a chip that times the block
+with those rules sees the latest register at 2.467 ns and 0.359 ns of skew
+(``make check-clocks-max``). Its data paths, however, are closed on the
+sign-off's parasitics only. On the kit's maximum rules at slow the block's
+setup is -3.908 ns in ``func`` (``make slack-sensitivity``), so time the block
+with the sign-off's extraction or its models.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
 that of the SRAM clock pins, which lead the registers on purpose, and the
 largest that of the latest register. Both equal the routed block's timing
-without derates within 0.05%. The clock check, which reads the same
-parasitics and adds the 5% late derate, puts the latest register at
-2.162 ns at slow, 0.157 ns after the model. The derate accounts for 0.100 ns
-of that, and the constraints' input driver at the clock port, which the
-models leave out, for the remaining 57 ps.
+without derates within 0.05% (run r45). The clock check, which reads the same
+parasitics and adds the 5% late derate and the constraints' input driver at
+the clock port, puts the latest register at 1.982 ns at slow, 0.190 ns after
+the model.
 
 .. list-table:: Clock latency of the models, in ns
    :header-rows: 1
@@ -131,14 +140,14 @@ models leave out, for the remaining 57 ps.
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 1.080 to 2.005
-     - 0.673 to 0.763
+     - 0.933 to 1.792
+     - 1.042 to 1.108
    * - typical
-     - 0.713 to 1.325
-     - 0.443 to 0.508
+     - 0.661 to 1.219
+     - 0.685 to 0.730
    * - fast
-     - 0.495 to 0.950
-     - 0.310 to 0.360
+     - 0.505 to 0.902
+     - 0.490 to 0.516
 
 Programming
 -----------

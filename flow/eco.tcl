@@ -24,6 +24,21 @@ if {$setup < $routed_setup_margin || $hold < $routed_hold_margin} {
 } else {
     flow_note "eco: routed timing met, nothing to repair"
 }
+# Route again the nets that the sign-off's routing check found at fault
+# The router's own check reads them clean. In run r45 the sign-off read a Metal1 spacing and width fault at the
+# patches of two stacked Via1 of _020557_ at (1724.96, 374.01) um, joined on Metal1. A new route on the same layers
+# repeats it, so the net is kept off Metal1 but for its pins.
+set reroute_nets {_020557_}
+set_net_routing -layers Metal2-Metal5 [get_nets $reroute_nets]
+global_route -start_incremental
+foreach name $reroute_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name to route again" }
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco.reroute.drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+flow_note "eco: routed [llength $reroute_nets] nets again"
 detailed_route -check_only -output_drc $build_dir/reports/eco.check.drc
 flow_figure eco router_violations [flow_count_violations $build_dir/reports/eco.check.drc]
 flow_checks eco
