@@ -83,10 +83,10 @@ above. Below TopMetal1 the block has Metal1 rails and, over the SRAMs, Metal5
 straps of 2 um every 16 um.
 
 On the testbench's sustained workload at 6.1035 ns, at the typical corner,
-the block draws 150.9 mW, of which the clock trees take 23.8 mW and the SRAMs
+the block draws 161.4 mW, of which the clock trees take 33.6 mW and the SRAMs
 13.2 mW. Fed over its TopMetal1 straps with ideal supplies, its static drop
-is 0.054% of the supply on VDD and 0.057% (0.68 mV) on VSS (the sign-off's
-power and ir checks, run r28). That is about a fiftieth of the 3%
+is 0.04% of the supply on VDD and 0.055% (0.66 mV) on VSS (the sign-off's
+power and ir checks, run r45). That is about a fiftieth of the 3%
 per rail that the chip shares out between its levels, so the chip's own
 grid, from the pads to the straps, may take the rest.
 

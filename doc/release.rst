@@ -1,6 +1,124 @@
 Dowitcher-CE releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the third hand-off of Dowitcher-CE, at commit ``11157d0``. It keeps release 1.1's
+RTL (frozen at commit ``d815cf1``), testbench, outline, floorplan, pins,
+power grid and edge, and replaces the clock distribution, so that the clock
+meets the specification's limits on the kit's maximum extraction rules as
+well as on the sign-off's parasitics. Use it in place of 1.1 where the chip
+may time the block with the kit's maximum rules.
+
+What changed:
+
+- ``clk_core`` runs through an H-tree of six ``sg13g2_inv_16`` stages, with
+  matched wire, to 16 taps, each the root of a leaf tree over a region of
+  W/4 by H/4. Within the slot buffer stack's width each band between the
+  SRAMs has a tap of its own. Clock gates are copied into each region and
+  band that holds their registers (64 gates become 136). The SRAM clock pins
+  hang on the tap roots, 0.6 to 0.9 ns ahead of the registers. The
+  specification's clock distribution section gives every size and its
+  derivation.
+- A clock transition limit of 0.25 ns on both clocks in the constraints.
+- ``make check-clocks-max``, the clock limits at slow on the kit's maximum
+  rules in both modes, in CI and in ``make signoff``. The 1.1 layout fails it
+  on all four limits.
+- ``make equiv`` proves the last netlist in two chained steps, through the
+  synthesized netlist, since a single step from the RTL did not end with the
+  copied gates (run r39).
+- The routed repair keeps 0.1 ns of hold, and routes one net again off
+  Metal1 where the sign-off's routing check found a fault (run r45).
+- ``make slack-sensitivity`` prints the block's setup and hold on the kit's
+  extraction rules.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff RUN=r45 SIGNOFF_FLAGS=--record`` at commit ``5eabb58``, in a
+clean checkout, passed every project check and ran the whole sign-off with
+the kit's extra DRC rules: 28 checks passed, DRC and LVS among them, and
+routing failed on one net (runs/r45_release_1_2.rst). Commit ``7f9047f``
+routes that net again, and the sign-off's routing check passed on the new
+layout (run r46). ``make signoff RUN=r48 SIGNOFF_FLAGS=--release`` at commit ``11157d0``, in a clean checkout, gave SIGNOFF PASS with nothing open: 30 checks passed, record 20 of 20 against run r45's figures, 4 with nothing to judge. Ahead of the sign-off it ran every project check and built the hand-off folder.
+``make ci`` passed from a clean checkout of ``5eabb58`` in 27 min 21 s, beside
+run r45 (run r47).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack at slow, hold slack at fast (sign-off)
+     - +0.373 ns, +0.057 ns
+     - +0.349 ns, +0.136 ns
+   * - latest register, skew at slow, sign-off's parasitics
+     - 2.162 ns, 0.283 ns
+     - 1.982 ns, 0.253 ns
+   * - skew at typical and fast, sign-off's parasitics
+     - 0.203 ns, 0.188 ns
+     - 0.185 ns, 0.147 ns
+   * - SRAM lead at slow, sign-off's parasitics
+     - 0.754 to 0.780 ns
+     - 0.692 to 0.739 ns
+   * - worst clock pin slew, slow, sign-off's parasitics
+     - 0.351 ns
+     - 0.199 ns
+   * - latest register, skew at slow, kit's maximum rules
+     - 3.251 ns, 0.815 ns
+     - 2.467 ns, 0.359 ns
+   * - SRAM lead, worst clock pin slew, kit's maximum rules
+     - 0.908 to 0.996 ns, 0.725 ns
+     - 0.777 to 0.850 ns, 0.235 ns
+   * - setup at slow on the maximum rules, hold at fast on the least
+     - not measured
+     - -3.908 ns, +0.114 ns (``make slack-sensitivity``)
+   * - power on the workload, clock trees
+     - 150.9 mW, 23.8 mW
+     - 161.4 mW, 33.6 mW
+   * - static drop, VSS and VDD
+     - 0.057%, 0.054%
+     - 0.05%, 0.04%
+   * - cell area, utilization of the core
+     - 2,329,410 um2, 61.8%
+     - 2,367,820 um2, 62.6%
+   * - two abutted copies: least setup at slow, least hold at fast
+     - 1.468 ns, 0.385 ns
+     - 1.819 ns, 0.484 ns
+   * - models against the routed block
+     - within 0.22%
+     - within 0.88%
+   * - CI from a clean checkout
+     - 28 min 55 s
+     - 27 min 21 s
+
+What remains open
+~~~~~~~~~~~~~~~~~
+
+- Power on the workload is 161.4 mW, 7.0% above release 1.1's 150.9 mW,
+  where the release aimed at 3% at most. The clock trees take 33.6 mW, 9.8
+  mW more than in 1.1: 1,107 ``sg13g2_buf_4`` leaves where 1.1 had 270, and
+  398 ``sg13g2_buf_16`` where it had 182, because the leaf trees are sized on
+  the maximum rules' wire values and no two tree cells stand more than 400 um
+  apart. No attempt to win it back has been made yet; sizing the leaves down
+  where the maximum rules leave slew to spare is the next step.
+- The data paths are closed on the sign-off's parasitics only. On the kit's
+  maximum rules at slow the setup is -3.908 ns in ``func``, on long
+  wire-dominated paths such as ``g_engine[1].u_engine.tap_valid`` to
+  ``u_detector.tap_data[1]``, and -1.110 ns in ``shift`` on the ring's
+  crossing into the configuration registers. Those rules give 2.2 times the
+  wire capacitance of the sign-off's extraction.
+- The skew aim of 0.45 ns on the maximum rules is met (0.359 ns).
+- The names of the nets in front of the trim cells carry a database handle
+  (``_000000000001f82a_p_odb__dbNet_trim_1``) rather than the leaf's net
+  name. They are the same from run to run (runs r44 and r45 gave equal
+  DEFs), but they do not tell you which leaf they feed.
+- The stack check, DRC and LVS leave out what release 1.1 left out: the
+  extra rules, density and antennas over the shared edge, the SRAMs' insides
+  and metal density.
+
 Release 1.1
 -----------
 

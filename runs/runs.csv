@@ -41,3 +41,7 @@ r41,111622,eco,0.296,0.00,0.053,24,0,n/a,2614.08 x 1742.58,1.2 trial: tap balanc
 r42,111622,eco,0.296,0.00,0.138,24,0,n/a,2614.08 x 1742.58,1.2 trial: routed hold margin 0.1 ns; sign-off slack +0.340 / +0.137; sign-off clocks 1.991 / 0.359; kept
 r43,111622,eco,0.301,0.00,0.133,26,0,n/a,2614.08 x 1742.58,1.2 trial: leaf trim at 0.24 ns; sign-off clocks 1.994 / 0.310; kept
 r44,111622,eco,0.291,0.00,0.137,34,0,n/a,2614.08 x 1742.58,1.2 layout: leaf trim at 0.21 ns and lead aim 0.64 ns; sign-off clocks 1.982 / 0.253; maximum rules 2.467 / 0.359 / slew 0.235; sign-off slack +0.349 / +0.136
+r45,111616,signoff,0.349,0.00,0.136,n/a,1,2367820,2614.08 x 1742.58,make signoff --record at 5eabb58 from a clean checkout: every project check passed; sign-off 28 passed with the extra DRC rules and routing failed on net _020557_ (SIGNOFF FAIL); power 161.4 mW (clock trees 33.6)
+r46,111622,eco,0.291,0.00,0.137,34,0,n/a,2614.08 x 1742.58,_020557_ routed again off Metal1 in the routed ECO (7f9047f): signoff --only routing passed
+r47,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make ci from a clean checkout of 5eabb58 on cores 8 to 14 beside r45: passed in 27 min 21 s
+r48,111616,signoff,0.349,0.00,0.136,n/a,0,2367820,2614.08 x 1742.58,release 1.2: make signoff --release at 11157d0 from a clean checkout: SIGNOFF PASS, 30 passed incl. record 20 of 20; every project check passed; hand-off folder built
