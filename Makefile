@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(FLOW_LIBRARY) flow/f
     flow/pdn.tcl flow/scan.tcl tools/tools.mk
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/regions.tcl
 CTS_INPUTS = $(BUILD)/placed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/cts.tcl flow/clock.tcl
-ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl
+ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/clock.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(BUILD)/route.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
 FINAL_INPUTS = $(BUILD)/eco.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
 SIGNOFF_PARASITICS := build/signoff/parasitics
@@ -172,7 +172,7 @@ exit $$status
 endef
 
 .PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad check-clocks-max \
-    clock-sensitivity slack-sensitivity
+    clock-sensitivity slack-sensitivity clock-power
 
 check-scan:
 	$(CHECK_SIM_ENV) scripts/scan_shift_sim $(BUILD)/final/$(TOP).v $(BUILD)/reports/scan_chains.txt $(CHECK_BUILD)/scan
@@ -272,6 +272,21 @@ slack-sensitivity: final
 	        $(CLOCK_COMMAND) scripts/slack_rules.tcl > $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -A5 '^slack: .* worst' $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
+
+# Power of the clock trees at typical, from a stage's database and a sign-off run's simulated activity
+# Figures only; it judges nothing, and fails where the activity or the database is missing. POWER_STAGE=cts prices
+# a tree on the placement estimate before routing; at final it reads the sign-off's typical extraction.
+POWER_STAGE ?= final
+POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+POWER_SPEF = $(if $(filter final,$(POWER_STAGE)),$(SIGNOFF_PARASITICS)/parasitics/typ_1p20V_25C.spef)
+
+clock-power:
+	@mkdir -p $(CHECK_BUILD)/clock_power
+	@env FLOW_SDC=$(FLOW_SDC) POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
+	    POWER_OUT=$(CHECK_BUILD)/clock_power/$(POWER_STAGE).txt $(CLOCK_COMMAND) scripts/clock_power.tcl \
+	    > $(CHECK_BUILD)/clock_power/$(POWER_STAGE).log 2>&1 || \
+	    { tail -5 $(CHECK_BUILD)/clock_power/$(POWER_STAGE).log; echo "clock-power: failed"; exit 1; }
+	@cat $(CHECK_BUILD)/clock_power/$(POWER_STAGE).txt
 
 # The report at slow on a copy of the database with one register on the clock port and one memory clock pin on a
 # register leaf, which must fail on skew, insertion delay and the memory lead

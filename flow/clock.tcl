@@ -229,7 +229,7 @@ proc clock_size_leaves {sizes} {
 # Estimate the wires at placement on one of two sets of values
 # The fit to the sign-off's parasitics is the flow's own set. The maximum rules' set scales it by the ratio that
 # the kit's maximum extraction rules gave over the sign-off's own at slow.
-proc clock_estimate {kind} {
+proc clock_estimate {kind {source placement}} {
     flow_set_rc
     if {$kind eq "maximum"} {
         set resistance_scale [dict get $::max_rules_scale resistance]
@@ -246,7 +246,7 @@ proc clock_estimate {kind} {
                 -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}]
         }
     }
-    estimate_parasitics -placement
+    estimate_parasitics -$source
 }
 
 # Region of the tap grid that holds a point in DBU, as column and row
@@ -372,6 +372,114 @@ proc clock_repair_slews {aim} {
     return $count
 }
 
+
+# Register clock pins below a clock cell's output, through the tree's buffers, inverters and gates
+proc clock_sinks_below {inst} {
+    set sinks {}
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set cell [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set master [[$cell getMaster] getName]
+        set output [$cell findITerm [expr {[string match *inv* $master] ? "Y" : ([string match *gcp* $master] ? "GCLK" : "X")}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set load_master [[$load getMaster] getName]
+            if {[string match sg13g2_*df* $load_master]} {
+                lappend sinks [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+            } elseif {[regexp {^sg13g2_(buf|inv|slgcp)} $load_master] && [[$iterm getMTerm] getName] in {A CLK}} {
+                lappend stack $load
+            }
+        }
+    }
+    return $sinks
+}
+
+# Size the tree builder's cells down where their registers clock early
+# A cell steps down one size at a time while every pin on its output keeps its slew within the aim, and the
+# latest register below it stays within the target, at slow on the maximum rules' wire values. The builder drives
+# most nets with a large cell, whose input and internal power the clock pays at every edge; the steps spend only
+# the room that the earlier branches have below the latest register, so that the latency stays.
+# A smaller cell feels its wire more: each step adds its rise in drive resistance times the part of the wire's
+# capacitance that the maximum rules put over the fit, and no register may gather more than the budget of it, so
+# that the tree reads much the same on either extraction. The resistances are the slopes of the slow Liberty's
+# delays between 0.05 and 0.1 pF at a 0.12 ns input edge, in kilohms.
+# Leaf cells go first, since they are the most and each step moves only their own registers.
+proc clock_size_by_slack {clock aim target budget {passes 3}} {
+    set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2
+        sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2}
+    set resistance {sg13g2_buf_2 2.02 sg13g2_buf_4 1.18 sg13g2_buf_8 0.59 sg13g2_buf_16 0.30
+        sg13g2_inv_2 2.04 sg13g2_inv_4 1.37 sg13g2_inv_8 0.71 sg13g2_inv_16 0.36}
+    set over_fit [expr {1.0 - 1.0 / [dict get $::max_rules_scale capacitance]}]
+    set db [ord::get_db]
+    set register_pins {}
+    foreach pin [clock_register_pins $clock] {
+        dict set register_pins [string map {\\ {}} [get_full_name $pin]] $pin
+    }
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        if {![dict exists $smaller [[$inst getMaster] getName]]} continue
+        set sinks {}
+        foreach sink [clock_sinks_below $inst] {
+            if {[dict exists $register_pins $sink]} { lappend sinks $sink }
+        }
+        if {[llength $sinks]} { lappend cells [list $inst [llength $sinks] $sinks] }
+    }
+    set cells [lsort -integer -index 1 $cells]
+    set gathered {}
+    set count 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set changed 0
+        foreach entry $cells {
+            lassign $entry inst size sinks
+            set master [[$inst getMaster] getName]
+            if {![dict exists $smaller $master]} continue
+            set latest 0.0
+            set most 0.0
+            foreach sink $sinks {
+                set latest [expr {max($latest, [get_property [dict get $register_pins $sink] arrival_max_rise])}]
+                if {[dict exists $gathered $sink]} { set most [expr {max($most, [dict get $gathered $sink])}] }
+            }
+            if {$latest >= $target} continue
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            with_output_to_variable text { report_net -digits 5 [get_nets [[$output getNet] getName]] }
+            if {![regexp {Wire capacitance: ([0-9.eE+-]+)} $text -> wire]} {
+                error "clock_size_by_slack: no wire capacitance for [[$output getNet] getName]"
+            }
+            set next [dict get $smaller $master]
+            set added [expr {([dict get $resistance $next] - [dict get $resistance $master]) * $wire * $over_fit}]
+            if {$most + $added > $budget} continue
+            set pins {}
+            foreach sink $sinks { lappend pins [dict get $register_pins $sink] }
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+            }
+            $inst swapMaster [$db findMaster $next]
+            set worst 0.0
+            foreach pin $pins {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            set latest 0.0
+            if {$worst <= $aim} {
+                foreach sink $sinks { set latest [expr {max($latest, [get_property [dict get $register_pins $sink] arrival_max_rise])}] }
+            }
+            if {$worst > $aim || $latest > $target} {
+                $inst swapMaster [$db findMaster $master]
+                continue
+            }
+            foreach sink $sinks {
+                dict set gathered $sink [expr {([dict exists $gathered $sink] ? [dict get $gathered $sink] : 0.0) + $added}]
+            }
+            incr changed
+        }
+        incr count $changed
+        if {!$changed} break
+    }
+    return $count
+}
 
 # Put delay cells in front of each leaf cell whose earliest flip-flop is more than the aim ahead of the latest
 # flip-flop of the clock, as far as its latest flip-flop allows

@@ -158,6 +158,24 @@ for {set round 0} {$round <= 3} {incr round} {
     clock_estimate fitted
 }
 
+# Size the cells of the earlier branches down, for power
+# The builder drives most nets with a large cell, whose input and internal power the clock pays at every edge:
+# the trees took 33.6 mW of the block's 161.4 mW in release 1.2 (run r48). On the maximum rules' values at
+# slow, a cell steps down while its registers stay within the clock's latest register and a little room, and
+# within the budget of wire sensitivity that clock_size_by_slack keeps for each register, so that the latency
+# stays and the trees read much the same on either extraction.
+set size_aim 0.18
+set size_room 0.02
+set size_budget 0.05
+clock_estimate maximum
+set size_latest 0.0
+foreach pin [clock_register_pins clk_core] { set size_latest [expr {max($size_latest, [get_property $pin arrival_max_rise])}] }
+set size_target [expr {$size_latest + $size_room}]
+flow_note [format "cts: %d steps of sizing down below %.3f ns on the maximum rules" \
+    [clock_size_by_slack clk_core $size_aim $size_target $size_budget] $size_target]
+detailed_placement
+clock_estimate fitted
+
 # Memory branches
 # Each group of memory clock pins hangs by a buffer of its own on the output of the root buffer of the tap that
 # holds it, beside that buffer.
@@ -187,6 +205,7 @@ set lead_aim {0.64 0.82}
 set memory_delay_cell sg13g2_buf_4
 set memory_delay_step 0.13
 set memory_delays 0
+set memory_branch_smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 proc memory_leads {kind} {
     clock_estimate $kind
     set mean [dict get [clock_insertion clk_core slow] mean]
@@ -225,6 +244,25 @@ for {set round 0} {$round <= 6} {incr round} {
             incr memory_delays
             lappend trunk_cells [clock_delay_before $branch $memory_delay_cell memory_clock_${group}_delay_$memory_delays]
             set changed 1
+        }
+        # A group over the aim with too little room for a delay cell steps its branch buffer down a size, while
+        # the memory clock pins keep their edges within the repair aim on the maximum rules. The smaller cell adds a
+        # fraction of a delay cell, and more of it on the maximum rules, whose wire it feels more.
+        set branch_master [[$branch getMaster] getName]
+        if {$count <= 0 && $over > 0 && [dict exists $memory_branch_smaller $branch_master]} {
+            $branch swapMaster [[ord::get_db] findMaster [dict get $memory_branch_smaller $branch_master]]
+            clock_estimate maximum
+            set worst 0.0
+            foreach iterm [dict get $memory_groups $group] {
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+            if {$worst > $clock_slew_limit - 0.05} {
+                $branch swapMaster [[ord::get_db] findMaster $branch_master]
+            } else {
+                flow_note "cts: memory group $group branch buffer sized down to [[$branch getMaster] getName]"
+                set changed 1
+            }
         }
     }
     if {!$changed} break

@@ -1,6 +1,7 @@
 # Dowitcher routing
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 flow_open cts
 
 # Global route
@@ -20,6 +21,18 @@ flow_figure route global_setup_slack_ns $setup
 # netlist (run r20), and repairs against them grew the cells by 2%.
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair clock edges on the global routes with the maximum rules' wire values
+# The tree was sized on placement estimates, which miss the routes' detours; a clock cell whose pins are over
+# the aim on the routes steps up a size. The aim leaves 30 ps below the transition limit for the extraction.
+set routed_clock_slew_aim [expr {$clock_slew_limit - 0.03}]
+for {set round 1} {$round <= 3} {incr round} {
+    clock_estimate maximum global_routing
+    set count [clock_repair_slews $routed_clock_slew_aim]
+    flow_note "route: round $round of the clock edge repair on the global routes sized up $count clock cells"
+    if {!$count} break
+}
+clock_estimate fitted global_routing
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
