@@ -341,6 +341,15 @@ at slow (largest rules) and fast (least rules) in both modes, and prints the
 five worst paths of each. The block is closed on the sign-off's parasitics,
 so these figures are a weakness to know, not a target (the release note
 gives them).
+``make clock-power`` prices the clock trees at typical: each buffer,
+inverter and clock gate found from the clock pins down, on the activity that
+a sign-off run simulated (``POWER_ACTIVITY``, by default that of the build's
+last sign-off). A pin of a cell that the simulated netlist did not have takes
+the rate of the pin that drives it. ``POWER_STAGE=cts`` prices a trial tree on
+the placement estimate; at ``final`` (the default) it reads the sign-off's
+typical extraction. It judges nothing; it fails where the activity, a clock
+pin's activity or a clock gate's is missing, and a run with no activity file
+was seen to fail. The sign-off's power check is the figure that counts.
 
 ``make check-clocks-bad`` breaks a copy of the database in
 ``tests/cases/clock_tree_broken.tcl``. One register is hung on the clock port,

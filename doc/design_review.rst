@@ -233,7 +233,8 @@ LEF and extraction rules and tried to break it. The plan then had a trunk of
 ``sg13g2_buf_16`` cells with a tap buffer at each of the 16 taps, memory
 branches that hung on the eighth-level nodes with delay cells behind their
 buffers, and a bound of 450 um on leaf tree nets. Rows C14 and C15 came from
-the runs that built it.
+the runs that built it, and rows C16 to C18 from the runs that took the
+trees' power down (runs/r49_clock_power.rst).
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +320,18 @@ the runs that built it.
      - serious
      - The proof chains two steps, the synthesized netlist against the RTL and the last netlist against the synthesized one with copies of a clock gate allowed.
      - ``make equiv`` and ``make equiv-bad``, runs r39 and r42
+   * - C16
+     - Cells sized down for power feel the maximum rules' wire more, so the registers' mean clock moved later on the maximum rules than on the flow's values: the engine groups' lead differed by 0.24 ns between the two (0.15 ns before), and read 0.858 to 0.940 ns on the maximum rules against the 0.9 ns limit (run r53b).
+     - serious
+     - Each sizing step adds its rise in drive resistance times the wire capacitance that the maximum rules put over the fit to every register below it, within a budget of 0.05 ns a register; an engine group over its lead aim with no room for a delay cell steps its branch buffer down.
+     - ``make check-clocks-max``, runs r55 to r58
+   * - C17
+     - A leaf sized on the placement estimate lost its edge where the router lengthened its net: 0.262 ns of slew at ``g_engine[0].u_engine.regressor[5][19]$_DFF_P_/CLK`` on the maximum rules, limit 0.25 ns (run r56a).
+     - serious
+     - A repair on the global routes, before detailed routing, sizes up each clock cell with a pin over 0.22 ns on the maximum rules' values.
+     - ``make check-clocks-max``, runs r57b and r58
+   * - C18
+     - Crediting each sizing step from the arrival at the cell's own loads missed what its weaker edge costs the stages beyond, and the latest register reached 2.874 ns on the maximum rules' values, over the 2.7 ns limit (run r53a).
+     - moderate
+     - The registers' arrivals below a cell are read again after each step.
+     - the tree stage's figures, run r53b

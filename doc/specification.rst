@@ -565,9 +565,15 @@ Longest leaf tree net
    * - leaf trim
      - ``sg13g2_buf_2``, about 0.14 ns each at slow, one or two
      - in front of each leaf cell whose earliest register is more than 0.21 ns ahead of the latest register at slow on the flow's values, as far as the leaf's own latest register allows
+   * - power sizing
+     - one size down at a time (``sg13g2_buf_16`` to ``_8``, ``_4``, ``_2``; ``sg13g2_inv_16`` to ``_8``, ``_4``, ``_2``)
+     - after the tap balance, for each cell of the builder's trees, leaves first, while at slow on the maximum rules' values every pin on its output keeps 0.18 ns, the registers below it stay within the clock's latest register plus 0.02 ns, and no register gathers more than 0.05 ns of wire sensitivity (see below)
    * - edge repair
      - one size up
-     - for each clock cell whose net has a pin over 0.15 ns at slow on the maximum rules' values, in up to three rounds. The aim keeps 0.10 ns below the limit, since nets that wind round the SRAMs are longer than estimated.
+     - for each clock cell whose net has a pin over 0.20 ns at slow on the maximum rules' values, in up to three rounds. The aim keeps 50 ps below the limit for the difference between the estimate and the extraction.
+   * - edge repair on the global routes
+     - one size up
+     - for each clock cell whose net has a pin over 0.22 ns at slow on the maximum rules' values on the global routes, in up to three rounds, before detailed routing. Placement estimates miss the routes' detours, under which a sized-down cell loses its edge.
 
 Every path from the pin to a tap passes the same six inverters and the same
 2,940.8 um of trunk wire (W/2 + W/4 + H/4 + W/8 + H/8), by the tree's
@@ -596,6 +602,26 @@ function of ``clk_core`` and the enable, which the equivalence checks prove.
 The trees below the clock gates are built first, so that each tap's tree is
 balanced against the delay behind its gates.
 
+Power. The tree builder drives most nets with ``sg13g2_buf_16`` or
+``sg13g2_inv_16``. At a full-rate clock an ``sg13g2_buf_16`` pays about 24 uW
+of internal power and 4 uW for its 0.017 pF of input, an ``sg13g2_buf_8``
+about 12 and 2 uW; in release 1.2 as first signed off (run r48) the trees
+took 33.6 mW of the block's 161.4 mW. The power sizing steps such cells down
+where their registers clock early, so that the room below the latest register
+pays for it and the latency stays. A smaller cell feels its wire more: on the
+maximum rules a wire carries 2.26 times its capacitance on the sign-off's
+values, so a step adds to the difference between the two extractions its rise
+in drive resistance times 1 - 1/2.26 of the wire's capacitance on the maximum
+rules. The resistances are the slopes of the slow Liberty's delays between
+0.05 and 0.1 pF at a 0.12 ns input edge (``sg13g2_buf_2`` 2.02, ``_4`` 1.18,
+``_8`` 0.59, ``_16`` 0.30 kOhm; ``sg13g2_inv_2`` 2.04, ``_4`` 1.37, ``_8``
+0.71, ``_16`` 0.36 kOhm). No register may gather more than 0.05 ns of it, so
+that the SRAM lead and the skew read much the same on either extraction. Run
+r53b, without that budget, saved 8 mW but moved the engine groups' lead by
+0.24 ns between the extractions, against 0.15 ns before, and out of its
+window. With it (run r58) the trees take 27.0 mW on the sign-off's typical
+extraction.
+
 Insertion delay is spent as follows at slow. The limit is 2.7 ns on both
 extractions, and the release aims at 2.5 ns on the sign-off's parasitics.
 
@@ -617,6 +643,9 @@ extractions, and the release aims at 2.5 ns on the sign-off's parasitics.
    * - latest register (run r44)
      - 1.982 ns
      - 2.467 ns
+   * - latest register after the power sizing (run r58)
+     - 1.992 ns
+     - 2.564 ns
 
 Skew is judged over registers and is at most 0.6 ns. The release aims at 0.3
 ns on the sign-off's parasitics and 0.45 ns on the maximum rules. The trunk
@@ -664,7 +693,12 @@ buffer's input where its lead on the sign-off's values falls short of 0.64
 ns, and puts ``sg13g2_buf_4`` delay cells (about 0.13 ns each) in front of a
 branch buffer, beside it, while its lead is over 0.82 ns on those values or
 over 0.85 ns on the maximum rules' values and stays at 0.64 ns or more on
-both. The offset is designed, so skew is judged over
+both. A group that is over the aim with too little room for a delay cell
+steps its branch buffer down a size instead, to ``sg13g2_buf_8`` and then
+``sg13g2_buf_4``, while its SRAM clock pins keep 0.20 ns on the maximum
+rules' values: the smaller cell adds a fraction of a delay cell, and more of
+it on the maximum rules. In run r58 engine 0's branch is an ``sg13g2_buf_4``
+and engine 1's an ``sg13g2_buf_8``. The offset is designed, so skew is judged over
 registers and not over SRAM clock pins. Read data is captured in a register
 beside the pins with no logic in between.
 

@@ -45,3 +45,13 @@ r45,111616,signoff,0.349,0.00,0.136,n/a,1,2367820,2614.08 x 1742.58,make signoff
 r46,111622,eco,0.291,0.00,0.137,34,0,n/a,2614.08 x 1742.58,_020557_ routed again off Metal1 in the routed ECO (7f9047f): signoff --only routing passed
 r47,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make ci from a clean checkout of 5eabb58 on cores 8 to 14 beside r45: passed in 27 min 21 s
 r48,111616,signoff,0.349,0.00,0.136,n/a,0,2367820,2614.08 x 1742.58,release 1.2: make signoff --release at 11157d0 from a clean checkout: SIGNOFF PASS, 30 passed incl. record 20 of 20; every project check passed; hand-off folder built
+r49,111622,cts,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,power trial from r48's placement: clock cells sized down on slew alone; latest register 3.151 ns on the maximum rules' values at the tree stage; dropped
+r50,111622,cts,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,power trial: steps that move the arrival at their loads by 15 ps at most; trees 31.90 mW at the tree stage (r48: 34.40); dropped
+r51,111622,cts,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,power trial: inverters only for the tree builder; spread 0.547 ns on the flow's values and 2362 trim cells; trees 37.21 mW; dropped
+r52,111622,cts,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,power trial: builder slew aim 0.20 ns alone and with r50's steps; trees 35.44 and 32.98 mW; latest 2.858 and 2.979 ns on the maximum rules' values; dropped
+r53,111622,eco,0.273,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,power trial: sizing within the latest register's room on the maximum rules; 153.49 mW (sign-off power); maximum rules lead 0.858 to 0.940 ns (over 0.9); dropped
+r54,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trial: r53 with tap roots kept and a finer memory delay cell; lead 0.859 to 0.946 ns and skew 0.483 ns on the maximum rules; dropped
+r55,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trial: wire sensitivity budget 0.04 and 0.025 ns a register; lead up to 0.903 ns at 0.04; at 0.025 trees 29.66 mW and a trunk pin's slew 0.249 ns on the maximum rules; dropped
+r56,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trial: engine branch buffers step down for the lead; a register pin's slew 0.262 ns on the maximum rules after a routed detour; dropped
+r57,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trials: r57a budget 0.03 ns and room 0.06 ns: 155.53 mW; r57b budget 0.04 ns with a clock edge repair on the global routes: 154.79 mW and skew 0.475 ns on the maximum rules; dropped
+r58,111622,eco,0.284,0.00,0.134,n/a,0,n/a,2614.08 x 1742.58,flow of 7936b6a: budget 0.05 ns with the repair on the global routes; 154.27 mW (sign-off power); maximum rules 2.564 / 0.423 / lead 0.818 to 0.870 / slew 0.239; sign-off clocks 1.992 / 0.276; sign-off slack +0.350 / +0.134
