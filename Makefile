@@ -283,7 +283,8 @@ POWER_SPEF = $(if $(filter final,$(POWER_STAGE)),$(SIGNOFF_PARASITICS)/parasitic
 clock-power:
 	@mkdir -p $(CHECK_BUILD)/clock_power
 	@env FLOW_SDC=$(FLOW_SDC) POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
-	    POWER_OUT=$(CHECK_BUILD)/clock_power/$(POWER_STAGE).txt $(CLOCK_COMMAND) scripts/clock_power.tcl \
+	    POWER_OUT=$(CHECK_BUILD)/clock_power/$(POWER_STAGE).txt POWER_CELLS=$(CHECK_BUILD)/clock_power/$(POWER_STAGE).cells \
+	    $(CLOCK_COMMAND) scripts/clock_power.tcl \
 	    > $(CHECK_BUILD)/clock_power/$(POWER_STAGE).log 2>&1 || \
 	    { tail -5 $(CHECK_BUILD)/clock_power/$(POWER_STAGE).log; echo "clock-power: failed"; exit 1; }
 	@cat $(CHECK_BUILD)/clock_power/$(POWER_STAGE).txt

@@ -8,7 +8,8 @@
 # extraction where POWER_SPEF names one, else the flow's placement estimate.
 #
 # Environment: FLOW_BUILD, FLOW_SDC, POWER_STAGE (cts, route, eco or final), POWER_ACTIVITY (activity.tcl of a
-# sign-off run), POWER_SPEF (optional), POWER_OUT (report file)
+# sign-off run), POWER_SPEF (optional), POWER_OUT (report file), POWER_CELLS (optional: a file for the names of
+# the trees' cells, one a line, to sum the sign-off's own power report over)
 source flow/lib.tcl
 foreach name {POWER_STAGE POWER_ACTIVITY POWER_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "clock_power: $name is not set" }
@@ -97,4 +98,9 @@ foreach master [lsort [dict keys $power]] {
 }
 puts $out [format "clock trees: %d cells, %.3f mW; %d pins took their driver's activity" [dict size $tree] [expr {$total * 1e3}] $inherited]
 close $out
+if {[info exists ::env(POWER_CELLS)] && $::env(POWER_CELLS) ne ""} {
+    set out [open $::env(POWER_CELLS) w]
+    foreach name [lsort [dict keys $tree]] { puts $out [string map {\\ {}} $name] }
+    close $out
+}
 flow_note [format "clock_power: %d cells, %.3f mW" [dict size $tree] [expr {$total * 1e3}]]
