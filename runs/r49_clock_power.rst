@@ -111,7 +111,9 @@ On the final layout at slow. Maximum rules from ``make check-clocks-max``,
 sign-off parasitics from ``make check-clocks``; power from the sign-off's
 power check, and the trees' price from ``scripts/clock_power.tcl`` at the tree
 stage. Times in ns, power in mW. A dash is a figure that was not measured,
-since the trial was dropped before it.
+since the trial was dropped before it; release 1.1's trees were not priced at
+the tree stage. Release 1.1's figures are those of its sign-off and of ``make
+clock-sensitivity`` on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +129,16 @@ since the trial was dropped before it.
      - lead, sign-off
      - power
      - verdict
+   * - 1.1 (r29)
+     - \-
+     - 3.251
+     - 0.908 to 0.996
+     - 0.815
+     - 0.725
+     - 0.283
+     - 0.754 to 0.780
+     - 150.90
+     - release 1.1
    * - r48
      - 34.40
      - 2.467
@@ -250,7 +262,9 @@ since the trial was dropped before it.
 
 On the final layout with the sign-off's typical extraction,
 ``scripts/clock_power.tcl`` priced the trees at 33.74 mW for r48, 28.33 mW for
-r57a, 27.50 mW for r57b and 27.02 mW for r58. Setup and hold from ``signoff run --only
+r57a, 27.50 mW for r57b and 27.02 mW for r58. Summed over the same cells, the
+sign-off's own power report gives the trees 33.64 mW of 161.44 mW in r48 and
+26.92 mW of 154.27 mW in r58 (release 1.1: 23.8 mW of 150.9 mW). Setup and hold from ``signoff run --only
 slack,electrical``: r57b +0.357 and +0.128 ns, r58 +0.350 and +0.134 ns.
 
 Weaknesses
