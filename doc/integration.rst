@@ -83,10 +83,10 @@ above. Below TopMetal1 the block has Metal1 rails and, over the SRAMs, Metal5
 straps of 2 um every 16 um.
 
 On the testbench's sustained workload at 6.1035 ns, at the typical corner,
-the block draws 161.4 mW, of which the clock trees take 33.6 mW and the SRAMs
+the block draws 154.3 mW, of which the clock trees take 26.9 mW and the SRAMs
 13.2 mW. Fed over its TopMetal1 straps with ideal supplies, its static drop
-is 0.04% of the supply on VDD and 0.055% (0.66 mV) on VSS (the sign-off's
-power and ir checks, run r45). That is about a fiftieth of the 3%
+is 0.05% (0.54 mV) of the supply on VDD and 0.059% (0.71 mV) on VSS (the
+sign-off's power and ir checks, run r59). That is about a fiftieth of the 3%
 per rail that the chip shares out between its levels, so the chip's own
 grid, from the pads to the straps, may take the rest.
 
@@ -107,30 +107,31 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 1.819 ns of setup at slow
+and the specification's uncertainty, leave at least 2.022 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.484 ns of hold at fast (the scan chains), run r45. A copy's clock pin may
-therefore arrive up to 0.48 ns before or after its neighbour's: lateness eats
+0.490 ns of hold at fast (the scan chains), run r59. A copy's clock pin may
+therefore arrive up to 0.49 ns before or after its neighbour's: lateness eats
 the hold margin of the links into the later copy and the setup margin of the
-links out of it, and 0.48 ns is the smaller of the two.
+links out of it, and 0.49 ns is the smaller of the two.
 
 The block's clock tree is an H-tree to 16 taps, with the SRAM clock pins
 0.6 to 0.9 ns ahead of the registers (specification, clock distribution). It
 meets the specification's clock limits both on the sign-off's parasitics and
 at slow on the kit's maximum extraction rules, so a chip that times the block
-with those rules sees the latest register at 2.467 ns and 0.359 ns of skew
-(``make check-clocks-max``). Its data paths, however, are closed on the
-sign-off's parasitics only. On the kit's maximum rules at slow the block's
-setup is -3.908 ns in ``func`` (``make slack-sensitivity``), so time the block
-with the sign-off's extraction or its models.
+with those rules sees the latest register at 2.564 ns and 0.423 ns of skew
+(``make check-clocks-max``, run r59). Its data paths, however, are closed on
+the sign-off's parasitics only. On the kit's maximum rules at slow the
+block's setup is -4.870 ns in ``func`` (``make slack-sensitivity`` on run
+r58's layout, which r59 rebuilt byte for byte), so time the block with the
+sign-off's extraction or its models.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
 that of the SRAM clock pins, which lead the registers on purpose, and the
 largest that of the latest register. Both equal the routed block's timing
-without derates within 0.05% (run r45). The clock check, which reads the same
+without derates within 0.05% (run r59). The clock check, which reads the same
 parasitics and adds the 5% late derate and the constraints' input driver at
-the clock port, puts the latest register at 1.982 ns at slow, 0.190 ns after
+the clock port, puts the latest register at 1.992 ns at slow, 0.191 ns after
 the model.
 
 .. list-table:: Clock latency of the models, in ns
@@ -140,14 +141,14 @@ the model.
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 0.933 to 1.792
-     - 1.042 to 1.108
+     - 0.934 to 1.801
+     - 1.039 to 1.104
    * - typical
-     - 0.661 to 1.219
-     - 0.685 to 0.730
+     - 0.665 to 1.215
+     - 0.685 to 0.728
    * - fast
-     - 0.505 to 0.902
-     - 0.490 to 0.516
+     - 0.507 to 0.896
+     - 0.491 to 0.515
 
 Programming
 -----------

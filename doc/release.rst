@@ -4,12 +4,22 @@ Dowitcher-CE releases
 Release 1.2
 -----------
 
-Release 1.2 is the third hand-off of Dowitcher-CE, at commit ``11157d0``. It keeps release 1.1's
-RTL (frozen at commit ``d815cf1``), testbench, outline, floorplan, pins,
+Release 1.2 is the third hand-off of Dowitcher-CE. It keeps release
+1.1's RTL (frozen at commit ``d815cf1``), testbench, outline, floorplan, pins,
 power grid and edge, and replaces the clock distribution, so that the clock
 meets the specification's limits on the kit's maximum extraction rules as
 well as on the sign-off's parasitics. Use it in place of 1.1 where the chip
 may time the block with the kit's maximum rules.
+
+Release 1.2 was first signed off at commit ``11157d0`` (runs r45 to r48,
+runs/r45_release_1_2.rst) with 161.4 mW on the workload, 7.0% over release
+1.1, where the release aimed at 3%. Its trees were then sized down for power
+(runs r49 to r58, runs/r49_clock_power.rst), and the layout of commit
+``7936b6a`` went through the whole sign-off again (runs r59 to r62). Every
+check passed but LVS, whose layout extractor crashed in each whole run, while
+LVS of the same layout passed when run alone. That layout is therefore not yet
+signed off, and the signed-off hand-off stays at ``11157d0`` until a whole
+run of the new layout passes.
 
 What changed:
 
@@ -21,6 +31,12 @@ What changed:
   hang on the tap roots, 0.6 to 0.9 ns ahead of the registers. The
   specification's clock distribution section gives every size and its
   derivation.
+- After the taps are balanced, the tree builder's cells step down in size
+  where their registers clock early, within the latest register's arrival
+  and a budget of wire sensitivity on the kit's maximum rules; the engine
+  SRAMs' branch buffers step down for their lead; and a repair on the global
+  routes sizes up each clock cell whose edge the routes slowed. The trees
+  take 26.9 mW, against 33.6 mW as first signed off and 23.8 mW in 1.1.
 - A clock transition limit of 0.25 ns on both clocks in the constraints.
 - ``make check-clocks-max``, the clock limits at slow on the kit's maximum
   rules in both modes, in CI and in ``make signoff``. The 1.1 layout fails it
@@ -31,90 +47,113 @@ What changed:
 - The routed repair keeps 0.1 ns of hold, and routes one net again off
   Metal1 where the sign-off's routing check found a fault (run r45).
 - ``make slack-sensitivity`` prints the block's setup and hold on the kit's
-  extraction rules.
+  extraction rules, and ``make clock-power`` the clock trees' power on a
+  sign-off run's activity.
 
 What was run
 ~~~~~~~~~~~~
 
-``make signoff RUN=r45 SIGNOFF_FLAGS=--record`` at commit ``5eabb58``, in a
-clean checkout, passed every project check and ran the whole sign-off with
-the kit's extra DRC rules: 28 checks passed, DRC and LVS among them, and
-routing failed on one net (runs/r45_release_1_2.rst). Commit ``7f9047f``
-routes that net again, and the sign-off's routing check passed on the new
-layout (run r46). ``make signoff RUN=r48 SIGNOFF_FLAGS=--release`` at commit ``11157d0``, in a clean checkout, gave SIGNOFF PASS with nothing open: 30 checks passed, record 20 of 20 against run r45's figures, 4 with nothing to judge. Ahead of the sign-off it ran every project check and built the hand-off folder.
-``make ci`` passed from a clean checkout of ``5eabb58`` in 27 min 21 s, beside
-run r45 (run r47).
+``make signoff RUN=r59 SIGNOFF_FLAGS=--record`` at commit ``7936b6a``, in a
+clean checkout, rebuilt run r58's layout byte for byte, passed every project
+check, built the hand-off folder and ran the whole sign-off with the kit's
+extra DRC rules: 28 checks passed, and LVS stopped on a crash of the layout
+extractor (runs/r59_release_1_2_power.rst). ``signoff run --only lvs`` on the
+same build passed 11 of 11 (r59b). ``make signoff RUN=r60
+SIGNOFF_FLAGS=--release`` at ``303e475``, in a clean checkout, passed every
+project check, built the hand-off folder, and gave 29 passed with the same
+LVS crash; ``signoff run --release`` again on that build, alone on the
+machine (r60b), gave the same. ``make ci CORES=8-14 THREADS=7`` passed from a clean
+checkout of ``7936b6a`` with an empty home folder in 26 min 11 s, on 7 cores
+beside run r59 (run r61).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - release 1.2
+     - release 1.2 as first signed off (r45, r48)
+     - release 1.2 (r59)
    * - setup slack at slow, hold slack at fast (sign-off)
      - +0.373 ns, +0.057 ns
      - +0.349 ns, +0.136 ns
+     - +0.350 ns, +0.134 ns
    * - latest register, skew at slow, sign-off's parasitics
      - 2.162 ns, 0.283 ns
      - 1.982 ns, 0.253 ns
+     - 1.992 ns, 0.276 ns
    * - skew at typical and fast, sign-off's parasitics
      - 0.203 ns, 0.188 ns
      - 0.185 ns, 0.147 ns
+     - 0.190 ns, 0.147 ns
    * - SRAM lead at slow, sign-off's parasitics
      - 0.754 to 0.780 ns
      - 0.692 to 0.739 ns
+     - 0.685 to 0.732 ns
    * - worst clock pin slew, slow, sign-off's parasitics
      - 0.351 ns
      - 0.199 ns
+     - 0.200 ns
    * - latest register, skew at slow, kit's maximum rules
      - 3.251 ns, 0.815 ns
      - 2.467 ns, 0.359 ns
+     - 2.564 ns, 0.423 ns
    * - SRAM lead, worst clock pin slew, kit's maximum rules
      - 0.908 to 0.996 ns, 0.725 ns
      - 0.777 to 0.850 ns, 0.235 ns
+     - 0.818 to 0.870 ns, 0.239 ns
    * - setup at slow on the maximum rules, hold at fast on the least
      - not measured
-     - -3.908 ns, +0.114 ns (``make slack-sensitivity``)
+     - -3.908 ns, +0.114 ns
+     - -4.870 ns, +0.117 ns (``make slack-sensitivity``, run r58's layout)
    * - power on the workload, clock trees
      - 150.9 mW, 23.8 mW
      - 161.4 mW, 33.6 mW
+     - 154.3 mW (2.2% over 1.1), 26.9 mW
    * - static drop, VSS and VDD
      - 0.057%, 0.054%
      - 0.05%, 0.04%
+     - 0.059%, 0.05%
    * - cell area, utilization of the core
      - 2,329,410 um2, 61.8%
      - 2,367,820 um2, 62.6%
+     - 2,335,790 um2, 61.9%
    * - two abutted copies: least setup at slow, least hold at fast
      - 1.468 ns, 0.385 ns
      - 1.819 ns, 0.484 ns
+     - 2.022 ns, 0.490 ns
    * - models against the routed block
      - within 0.22%
      - within 0.88%
+     - within 0.29%
    * - CI from a clean checkout
      - 28 min 55 s
      - 27 min 21 s
+     - 26 min 11 s
 
 What remains open
 ~~~~~~~~~~~~~~~~~
 
-- Power on the workload is 161.4 mW, 7.0% above release 1.1's 150.9 mW,
-  where the release aimed at 3% at most. The clock trees take 33.6 mW, 9.8
-  mW more than in 1.1: 1,107 ``sg13g2_buf_4`` leaves where 1.1 had 270, and
-  398 ``sg13g2_buf_16`` where it had 182, because the leaf trees are sized on
-  the maximum rules' wire values and no two tree cells stand more than 400 um
-  apart. No attempt to win it back has been made yet; sizing the leaves down
-  where the maximum rules leave slew to spare is the next step.
+- A whole sign-off run of the power-sized layout with SIGNOFF PASS: the LVS
+  step's layout extractor crashed in runs r59, r60, r60b and r62, and passed
+  alone (r59b).
 - The data paths are closed on the sign-off's parasitics only. On the kit's
-  maximum rules at slow the setup is -3.908 ns in ``func``, on long
-  wire-dominated paths such as ``g_engine[1].u_engine.tap_valid`` to
-  ``u_detector.tap_data[1]``, and -1.110 ns in ``shift`` on the ring's
-  crossing into the configuration registers. Those rules give 2.2 times the
-  wire capacitance of the sign-off's extraction.
-- The skew aim of 0.45 ns on the maximum rules is met (0.359 ns).
+  maximum rules at slow the setup is -4.870 ns in ``func``, on long
+  wire-dominated paths such as ``g_engine[0].u_engine.tap_valid`` to
+  ``u_detector.tap_data[10]``, whose nets carry up to 0.38 pF behind
+  cells of the smallest drives, with 0.47 ns of clock skew between the two
+  taps on those rules; and -1.096 ns in ``shift`` on the ring's crossing into the
+  configuration registers. Those rules give 2.26 times the wire capacitance
+  of the sign-off's extraction. Sizing the trees for power made the ``func``
+  figure 0.96 ns worse than 1.2 as first signed off.
+- The sign-off's skew at slow is 0.276 ns, 24 ps inside the release's aim of
+  0.3 ns (0.253 ns before the power sizing).
+- The engine SRAMs' branch buffers are now ``sg13g2_buf_4`` and
+  ``sg13g2_buf_8``, so their lead follows the load on their clock pins more
+  than before.
 - The names of the nets in front of the trim cells carry a database handle
   (``_000000000001f82a_p_odb__dbNet_trim_1``) rather than the leaf's net
-  name. They are the same from run to run (runs r44 and r45 gave equal
-  DEFs), but they do not tell you which leaf they feed.
+  name. They are the same from run to run, but they do not tell you which
+  leaf they feed.
 - The stack check, DRC and LVS leave out what release 1.1 left out: the
   extra rules, density and antennas over the shared edge, the SRAMs' insides
   and metal density.

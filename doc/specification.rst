@@ -619,8 +619,8 @@ rules. The resistances are the slopes of the slow Liberty's delays between
 that the SRAM lead and the skew read much the same on either extraction. Run
 r53b, without that budget, saved 8 mW but moved the engine groups' lead by
 0.24 ns between the extractions, against 0.15 ns before, and out of its
-window. With it (run r58) the trees take 27.0 mW on the sign-off's typical
-extraction.
+window. With it the trees take 26.9 mW of the block's 154.3 mW in the
+sign-off's power check (run r59).
 
 Insertion delay is spent as follows at slow. The limit is 2.7 ns on both
 extractions, and the release aims at 2.5 ns on the sign-off's parasitics.

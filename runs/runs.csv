@@ -55,3 +55,9 @@ r55,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trial: wire sensiti
 r56,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trial: engine branch buffers step down for the lead; a register pin's slew 0.262 ns on the maximum rules after a routed detour; dropped
 r57,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,power trials: r57a budget 0.03 ns and room 0.06 ns: 155.53 mW; r57b budget 0.04 ns with a clock edge repair on the global routes: 154.79 mW and skew 0.475 ns on the maximum rules; dropped
 r58,111622,eco,0.284,0.00,0.134,n/a,0,n/a,2614.08 x 1742.58,flow of 7936b6a: budget 0.05 ns with the repair on the global routes; 154.27 mW (sign-off power); maximum rules 2.564 / 0.423 / lead 0.818 to 0.870 / slew 0.239; sign-off clocks 1.992 / 0.276; sign-off slack +0.350 / +0.134
+r59,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --record at 7936b6a from a clean checkout: r58's layout byte for byte; every project check passed; sign-off 28 passed with the extra DRC rules and lvs stopped on a crash of the layout extractor (SIGNOFF FAIL); power 154.27 mW (clock trees 26.92)
+r59b,111616,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --only lvs on r59's build alone: 11 of 11 passed in 732 s
+r61,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make ci CORES=8-14 THREADS=7 from a clean checkout of 7936b6a with an empty home beside r59: passed in 26 min 11 s
+r62,111616,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,make signoff --record at c1cc42f beside r60: stopped after 1935 s when the system ran out of memory and ended the sign-off; its lvs had stopped on the extractor's crash too
+r60,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --release at 303e475 from a clean checkout: every project check passed and the hand-off folder was built; sign-off 29 passed and lvs stopped on the extractor's crash (SIGNOFF FAIL); 46 min 7 s
+r60b,111616,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --release again on r60's build alone on the machine: lvs stopped on the extractor's crash again (709 s); the extractor run by hand on the same GDS finished

@@ -17,15 +17,21 @@ and one per engine.
 
 **Release 1.2** replaces the clock distribution of release 1.1 with an H-tree
 to 16 taps that meets the specification's clock limits on the kit's maximum
-extraction rules as well as on the sign-off's parasitics (doc/release.rst).
-It is signed off at commit 11157d0: `make signoff` with `--release` from a clean checkout gave SIGNOFF PASS with nothing open (run r48). Its power on the workload is 7.0% above release 1.1's,
-where the release aimed at 3%, and that stays open. Release 1.1 (commit
-ba0fa0d) stays buildable from its commit. The hand-off folder is built by
-`make handoff` or `make signoff` (doc/integration.rst).
+extraction rules as well as on the sign-off's parasitics, and sizes its trees
+down for power (doc/release.rst). Its power on the workload is 154.3 mW, 2.2%
+above release 1.1's and within the release's aim of 3% (run r59). This layout (commit 7936b6a) passed every project check and every sign-off
+check but LVS, whose layout extractor crashed in each whole sign-off run (r59
+with `--record`, r60 with `--release`); LVS of the same layout passed when
+the sign-off ran it alone (r59b). It is therefore not signed off yet, and
+release 1.2 as first signed off, at commit 11157d0 with 161.4 mW (SIGNOFF
+PASS with `--release`, run r48), stays the signed-off hand-off. Release 1.1 (commit ba0fa0d) stays buildable
+from its commit. The hand-off folder is built by `make handoff` or `make
+signoff` (doc/integration.rst).
 
 ![Cell density of the routed block](doc/layout.png)
 
-The picture shows the cell density of the routed block of run r44, without
+The picture shows the cell density of the routed block of run r58 (which run
+r59 rebuilt byte for byte), without
 wires or fill: engine 0's SRAM at the south-west corner and engine 1's at the
 north-west, the four slot buffer SRAMs stacked in the center column, and the
 keep-out in the east half. doc/clock.png shows the clock wiring on Metal4 and
@@ -38,32 +44,32 @@ name their make target. Run names refer to runs/runs.csv.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | release 1.2: SIGNOFF PASS with --release, 30 checks passed, record 20 of 20, 4 with nothing to judge | r48, 11157d0 |
-| sign-off with the kit's extra DRC rules | SIGNOFF PASS | 28 passed, routing failed on one net (SIGNOFF FAIL); that net is routed again in 7f9047f, whose routing check passed (r46) | r45, 5eabb58 |
-| clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.349 ns (sign-off slack) | r45, 5eabb58 |
-| setup and hold in func and shift at slow and fast | no negative slack | 39 of 39 items pass; hold +0.136 ns at fast (sign-off slack) | r45, 5eabb58 |
-| throughput | at most 110,592 cycles a slot | 95,317 cycles (sign-off bench, bench_slot_cycles) | r45, 5eabb58 |
-| clock insertion delay at every flop | at most 2.7 ns (release aim 2.5 ns on the sign-off's parasitics) | 1.982 ns at slow on the sign-off's parasitics (make check-clocks); 2.467 ns at slow on the kit's maximum rules (make check-clocks-max) | r45, 5eabb58 |
-| clock skew over registers | at most 0.6 ns (release aims 0.3 ns on the sign-off's parasitics, 0.45 ns on the maximum rules) | 0.253 ns at slow, 0.185 typical, 0.147 fast (make check-clocks); 0.359 ns at slow on the maximum rules (make check-clocks-max) | r45, 5eabb58 |
-| SRAM clock lead, slow | 0.6 to 0.9 ns ahead of the mean register clock, on both extractions | 0.692 to 0.739 ns (make check-clocks); 0.777 to 0.850 ns on the maximum rules (make check-clocks-max) | r45, 5eabb58 |
-| clock transition at every clock tree pin | at most 0.25 ns at every corner and mode, and at slow on the maximum rules | worst 0.199 ns at slow (make check-clocks); 0.235 ns on the maximum rules (make check-clocks-max) | r45, 5eabb58 |
-| setup at slow on the maximum rules, hold at fast on the least | reported, no target | -3.908 ns in func, -1.110 ns in shift; hold +0.114 ns (make slack-sensitivity) | r44 layout, b343836 |
-| port register skew | near the mean register arrival (sign-off bar 0.5 ns) | 0.134 ns at slow (sign-off clocks) | r45, 5eabb58 |
-| outline | fixed at RTL freeze, 4,554,000 to 4,557,000 um2, 3:2 | 2,614.08 x 1,742.58 um, 4,555,244 um2 (sign-off goals) | r45, 5eabb58 |
-| geometry inside the outline | every GDS shape and LEF rectangle | 0 of 33 GDS layers and 0 of 373 LEF rectangles outside (make check-outline) | r45, 5eabb58 |
-| two copies in a column | no fault across the shared edge | 128 of 128 pin pairs joined, no other join, no VDD to VSS touch, no new DRC marker on a 40 um band (make check-stack) | r45, 5eabb58 |
-| utilization | 62% | 62.6% of the core: 2,367,820 um2 of cells and 475,933 um2 of SRAMs in 4,540,350 um2 (sign-off placement) | r45, 5eabb58 |
-| standard cells | about 110,000 | 111,616 synthesized (sign-off size) | r45, 5eabb58 |
-| router DRC violations, antennas | none | antennas pass; the routing check failed on one net in r45 and passed after it was routed again (r46) | r45, r46 |
-| coverage of lines and branches | 90% | 99.7% of lines, 99.4% of branches (sign-off coverage) | r45, 5eabb58 |
-| mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 16 of 20; the 5 survivors are explained in doc/verification.rst | r45, 5eabb58 |
-| equivalence of the last netlist with the RTL | proved | sign-off equiv and rtl pass; make equiv EQUIVALENT in two chained steps (scan held off) | r45, 5eabb58 |
-| power on the workload | release aim: at most 3% over release 1.1's 150.9 mW | 161.4 mW, of which the clock trees 33.6 mW (sign-off power, clock_power_mw); 7.0% over, open | r45, 5eabb58 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) on VSS, 0.04% on VDD (sign-off ir) | r45, 5eabb58 |
-| DRC and LVS of the GDS | no marker | pass (sign-off drc with the extra rules, and lvs; SRAMs as the kit's black boxes; density not run) | r45, 5eabb58 |
-| models (Liberty at three corners, LEF) | port arcs and clock latency within 5% of the routed block | 518 figures a corner, all within 0.88% (make check-views) | r45, 5eabb58 |
-| two abutted instances timed from the models | setup and hold at slow and fast | 128 links met; least 1.819 ns of setup at slow, 0.484 ns of hold at fast (make check-abutment) | r45, 5eabb58 |
-| CI | green, aiming at 30 minutes | make ci passed from a clean checkout in 27 min 21 s on 7 cores beside a sign-off run | r47, 5eabb58 |
+| sign-off | SIGNOFF PASS | open for this layout: `--release` gave SIGNOFF FAIL, 29 passed and lvs stopped on a crash of the sign-off's layout extractor (r60); the same again on the same build (r60b). Release 1.2 as first signed off: SIGNOFF PASS (r48, 11157d0) | r60, r60b, 303e475 |
+| sign-off with the kit's extra DRC rules | SIGNOFF PASS | open: 28 passed, DRC with the extra rules among them, and lvs stopped on the extractor's crash (r59); a second run beside r60 was ended when the machine ran out of memory (r62) | r59, 7936b6a; r62, c1cc42f |
+| clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.350 ns (sign-off slack) | r59, 7936b6a |
+| setup and hold in func and shift at slow and fast | no negative slack | 39 of 39 items pass; hold +0.134 ns at fast (sign-off slack) | r59, 7936b6a |
+| throughput | at most 110,592 cycles a slot | 95,317 cycles (sign-off bench, bench_slot_cycles) | r59, 7936b6a |
+| clock insertion delay at every flop | at most 2.7 ns (release aim 2.5 ns on the sign-off's parasitics) | 1.992 ns at slow on the sign-off's parasitics (make check-clocks); 2.564 ns at slow on the kit's maximum rules (make check-clocks-max) | r59, 7936b6a |
+| clock skew over registers | at most 0.6 ns (release aims 0.3 ns on the sign-off's parasitics, 0.45 ns on the maximum rules) | 0.276 ns at slow, 0.190 typical, 0.147 fast (make check-clocks); 0.423 ns at slow on the maximum rules (make check-clocks-max) | r59, 7936b6a |
+| SRAM clock lead, slow | 0.6 to 0.9 ns ahead of the mean register clock, on both extractions | 0.685 to 0.732 ns (make check-clocks); 0.818 to 0.870 ns on the maximum rules (make check-clocks-max) | r59, 7936b6a |
+| clock transition at every clock tree pin | at most 0.25 ns at every corner and mode, and at slow on the maximum rules | worst 0.200 ns at slow (make check-clocks); 0.239 ns on the maximum rules (make check-clocks-max) | r59, 7936b6a |
+| setup at slow on the maximum rules, hold at fast on the least | reported, no target | -4.870 ns in func, -1.096 ns in shift; hold +0.117 ns (make slack-sensitivity) | r58 layout, 7936b6a |
+| port register skew | near the mean register arrival (sign-off bar 0.5 ns) | 0.140 ns at slow (sign-off clocks) | r59, 7936b6a |
+| outline | fixed at RTL freeze, 4,554,000 to 4,557,000 um2, 3:2 | 2,614.08 x 1,742.58 um, 4,555,244 um2 (sign-off goals) | r59, 7936b6a |
+| geometry inside the outline | every GDS shape and LEF rectangle | 0 of 33 GDS layers and 0 of 373 LEF rectangles outside (make check-outline) | r59, 7936b6a |
+| two copies in a column | no fault across the shared edge | 128 of 128 pin pairs joined, no other join, no VDD to VSS touch, no new DRC marker on a 40 um band (make check-stack) | r59, 7936b6a |
+| utilization | 62% | 61.9% of the core: 2,335,790 um2 of cells and 475,933 um2 of SRAMs in 4,540,355 um2 (sign-off placement) | r59, 7936b6a |
+| standard cells | about 110,000 | 111,616 synthesized (sign-off size) | r59, 7936b6a |
+| router DRC violations, antennas | none | routing and antennas pass (sign-off routing, antenna) | r59, 7936b6a |
+| coverage of lines and branches | 90% | 99.7% of lines, 99.4% of branches (sign-off coverage) | r59, 7936b6a |
+| mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 16 of 20; the 5 survivors are explained in doc/verification.rst | r59, 7936b6a |
+| equivalence of the last netlist with the RTL | proved | sign-off equiv and rtl pass; make equiv EQUIVALENT in two chained steps (scan held off) | r59, 7936b6a |
+| power on the workload | release aim: at most 3% over release 1.1's 150.9 mW (155.4 mW) | 154.3 mW, 2.2% over; the clock trees 26.9 mW (sign-off power, clock_power_mw; 1.1: 23.8 mW) | r59, 7936b6a |
+| static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.05% (0.54 mV) on VDD (sign-off ir) | r59, 7936b6a |
+| DRC and LVS of the GDS | no marker | DRC passes with the extra rules (r59) and without (r60); LVS passed 11 of 11 when run alone (r59b) and stopped on the extractor's crash in every whole sign-off run (r59, r60, r60b, r62); SRAMs as the kit's black boxes, density not run | r59, r59b, r60 |
+| models (Liberty at three corners, LEF) | port arcs and clock latency within 5% of the routed block | 518 figures a corner, all within 0.29% (make check-views) | r59, 7936b6a |
+| two abutted instances timed from the models | setup and hold at slow and fast | 128 links met; least 2.022 ns of setup at slow, 0.490 ns of hold at fast (make check-abutment) | r59, 7936b6a |
+| CI | green, aiming at 30 minutes | make ci passed from a clean checkout in 26 min 11 s on 7 cores beside a sign-off run | r61, 7936b6a |
 
 ## Building and testing
 
@@ -102,38 +108,48 @@ testbench of release 1.0 is locked and unchanged.
 Closed: release 1.2's clock distribution meets every clock limit of the
 specification on the sign-off's parasitics at every corner and mode and at
 slow on the kit's maximum extraction rules, and reaches the release's aims
-there: latest register 1.982 ns and skew 0.253 ns on the first, 2.467 and
-0.359 ns on the second, SRAM leads inside 0.6 to 0.9 ns on both, and no clock
-pin over the new 0.25 ns transition limit (runs r31 to r44,
-runs/r40_stack_bands.rst). `make check-clocks-max` judges the maximum rules
-in CI and in `make signoff`, and fails on release 1.1's layout. Sign-off
-slack is +0.349 ns of setup and +0.136 ns of hold. `make signoff` with
-`--record` from a clean checkout (run r45) passed every project check and
-built the hand-off folder; the sign-off with the kit's extra DRC rules passed
-28 checks, DRC and LVS among them, and failed on one routed net, which the
-routed ECO now routes again (run r46). The release run r48 repeated `make signoff` from a clean checkout of 11157d0 with `--release`: every project check passed, the hand-off folder was built (manifest naming r48 and a clean tree), and the sign-off gave SIGNOFF PASS with nothing open, 30 checks passed, record 20 of 20. `make ci` passed
-from a clean checkout in 27 min 21 s (run r47). signoff/pending is empty.
+there: latest register 1.992 ns and skew 0.276 ns on the first, 2.564 and
+0.423 ns on the second, SRAM leads inside 0.6 to 0.9 ns on both, and no clock
+pin over the 0.25 ns transition limit (runs r31 to r44 and r49 to r58,
+runs/r40_stack_bands.rst and runs/r49_clock_power.rst). Its trees are sized
+down for power within the latency and a budget of wire sensitivity, and the
+block draws 154.3 mW on the workload, 2.2% over release 1.1 and within the
+release's 3% (run r59). `make check-clocks-max` judges the maximum rules in
+CI and in `make signoff`, and fails on release 1.1's layout. Sign-off slack
+is +0.350 ns of setup and +0.134 ns of hold. `make signoff` from clean checkouts (runs r59 and r60) passed every project check and built the hand-off folder. `make ci`
+passed from a clean checkout in 26 min 11 s (run r61). signoff/pending is
+empty.
 
 Open:
 
-- Power on the workload is 161.4 mW, 7.0% above release 1.1's 150.9 mW,
-  where the release aimed at 3% at most. The clock trees take 33.6 mW (1.1:
-  23.8 mW): the leaf trees are sized on the maximum rules' wire values, with
-  1,107 `sg13g2_buf_4` leaves where 1.1 had 270. No attempt to win it back
-  has been made yet.
+- A whole sign-off run of the power-sized layout with SIGNOFF PASS. In each
+  of runs r59 (`--record`), r60 and r60b (`--release`) and r62 the sign-off's
+  LVS step stopped when its layout extractor crashed with a segmentation
+  fault right after start-up; every other check passed. `signoff run --only
+  lvs` on r59's build passed 11 of 11 (r59b). No own check stands in for
+  LVS, and no row is in signoff/pending for it. r60b ran with nothing beside
+  it, so the crash is not the load of other runs; why the extractor crashes
+  inside a whole run and not alone is not yet found.
 
 Weaknesses that stand:
 
 - The data paths are closed on the sign-off's parasitics. On the kit's
-  maximum rules at slow the block's setup is -3.908 ns in func, on long
-  wire-dominated paths such as `g_engine[1].u_engine.tap_valid` to
-  `u_detector.tap_data[1]`, and -1.110 ns in shift on the ring's crossing
-  into the configuration registers; hold at fast on the least rules is
-  +0.114 ns (`make slack-sensitivity`). A chip must time the block with the
-  sign-off's extraction or the hand-off models.
-- The kit's extra DRC rules ran on run r45's layout, which differs from the
-  release's in the wires of one net.
-- The nets in front of the 56 trim cells are named after a database handle
+  maximum rules at slow the block's setup is -4.870 ns in func, on long
+  wire-dominated paths such as `g_engine[0].u_engine.tap_valid` to
+  `u_detector.tap_data[10]` (0.96 ns worse than before the power sizing,
+  which put 0.47 ns of clock skew between those two taps on those rules),
+  and -1.096 ns in shift on the ring's crossing into the configuration
+  registers; hold at fast on the least rules is +0.117 ns (`make
+  slack-sensitivity`). A chip must time the block with the sign-off's
+  extraction or the hand-off models.
+- The sign-off's skew at slow is 0.276 ns, 24 ps inside the release's aim
+  of 0.3 ns.
+- The engine SRAMs' clock branches are `sg13g2_buf_4` and `sg13g2_buf_8`
+  after the power sizing, so their lead follows the load on their clock pins
+  more than a larger buffer's would.
+- The sizing judges each step on placement estimates; the repair on the
+  global routes then sizes up about a hundred cells (107 in r59).
+- The nets in front of the trim cells are named after a database handle
   rather than the leaf's net. They repeat from run to run.
 - The stack check runs the kit's main DRC deck over the shared edge; the
   extra rules there, density and antennas are not run, and only a column of
@@ -142,7 +158,7 @@ Weaknesses that stand:
   (doc/integration.rst).
 - DRC and LVS treat the SRAMs as the kit's black boxes, and metal density is
   left to the chip.
-- CI takes 27 to 29 minutes, close to its aim of 30.
+- CI takes 26 to 29 minutes, close to its aim of 30.
 
 The block is one hardened level, so there is no flat timing across a
 hierarchy to run.
