@@ -21,13 +21,16 @@ ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv
 
 # Every level from a clean checkout to GDS, the project's own checks, the hand-off folder and the whole sign-off
 # Name the run (RUN=r25). SIGNOFF_FLAGS passes --release or --record to the sign-off.
+# The layout extractor that the sign-off's LVS starts stops on a segmentation fault at start-up
+# when HOME is unset (runs r59, r60, r60b and r62), so a shell without one gets build/home.
 SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@test -n "$(RUN)" || { echo "signoff: name the run, for example RUN=r25"; exit 1; }
 	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks check-clocks-max check-views check-abutment check-outline check-stack
 	$(MAKE) handoff RUN=$(RUN)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	@mkdir -p build/home
+	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # The same proof on a copy of the netlist with one NAND gate turned into a NOR, which must fail
 equiv-bad: final
