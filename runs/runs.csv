@@ -61,3 +61,5 @@ r61,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make ci CORES=8-14 THREAD
 r62,111616,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,make signoff --record at c1cc42f beside r60: stopped after 1935 s when the system ran out of memory and ended the sign-off; its lvs had stopped on the extractor's crash too
 r60,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --release at 303e475 from a clean checkout: every project check passed and the hand-off folder was built; sign-off 29 passed and lvs stopped on the extractor's crash (SIGNOFF FAIL); 46 min 7 s
 r60b,111616,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --release again on r60's build alone on the machine: lvs stopped on the extractor's crash again (709 s); the extractor run by hand on the same GDS finished
+r63,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,signoff run --release on r60's build with HOME set: SIGNOFF PASS (30 passed); lvs 11 of 11; the crashes of r59 to r62 follow an unset HOME
+r64,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --record at 98313ee from a clean checkout started with HOME unset: SIGNOFF PASS (29 passed) with the extra DRC rules; power 154.27 mW; runs/signoff.csv unchanged; 108 min 20 s
