@@ -15,8 +15,32 @@ equiv: final
 	tools/equiv.sh $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages rtl/files.f build/equiv $(BUILD)/synth/$(TOP).v
 
 # What the README names as the test command
-ci: ci-function ci-model ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
+# The sign-off's function checks and the model's self-check share no file with the layout checks. Where the
+# machine has cores beyond the flow's (CORES, 0-7 unless given), they run beside the layout checks on
+# CI_SIDE_CORES with CI_SIDE_THREADS, and the target fails if either side fails. CI_SIDE_CORES= runs them first,
+# one after the other. CI_SIDE and CI_LAYOUT name the two sides.
+CI_SIDE := ci-function ci-model
+CI_LAYOUT := ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
     check-clocks-max check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
+CI_SIDE_CORES ?= $(shell n=$$(nproc); [ "$(CORES)" = 0-7 ] && [ $$n -ge 12 ] && echo 8-$$((n - 1)))
+CI_SIDE_THREADS ?= $(shell n=$$(nproc); echo $$((n - 8)))
+
+ci:
+ifeq ($(strip $(CI_SIDE_CORES)),)
+	$(MAKE) $(CI_SIDE) $(CI_LAYOUT)
+else
+	@mkdir -p build/ci
+	@echo "ci: $(CI_SIDE) beside the layout checks, on cores $(CI_SIDE_CORES), log in build/ci/side.log"
+	@rm -f build/ci/side.status; \
+	( taskset -c $(CI_SIDE_CORES) $(MAKE) $(CI_SIDE) THREADS=$(CI_SIDE_THREADS) > build/ci/side.log 2>&1; \
+	  echo $$? > build/ci/side.status ) & \
+	$(MAKE) $(CI_LAYOUT); layout=$$?; wait; \
+	echo "ci: ---- $(CI_SIDE), from build/ci/side.log ----"; cat build/ci/side.log; \
+	side=$$(cat build/ci/side.status 2>/dev/null || echo missing); \
+	if [ "$$side" != 0 ]; then echo "ci: $(CI_SIDE) failed (status $$side)"; fi; \
+	if [ "$$layout" != 0 ]; then echo "ci: the layout checks failed (status $$layout)"; fi; \
+	[ "$$side" = 0 ] && [ "$$layout" = 0 ]
+endif
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, the project's own checks, the hand-off folder and the whole sign-off
