@@ -15,11 +15,12 @@ Release 1.2 was first signed off at commit ``11157d0`` (runs r45 to r48,
 runs/r45_release_1_2.rst) with 161.4 mW on the workload, 7.0% over release
 1.1, where the release aimed at 3%. Its trees were then sized down for power
 (runs r49 to r58, runs/r49_clock_power.rst), and the layout of commit
-``7936b6a`` went through the whole sign-off again (runs r59 to r62). Every
-check passed but LVS, whose layout extractor crashed in each whole run, while
-LVS of the same layout passed when run alone. That layout is therefore not yet
-signed off, and the signed-off hand-off stays at ``11157d0`` until a whole
-run of the new layout passes.
+``7936b6a`` went through the whole sign-off again. Runs r59 to r62 stopped
+in LVS, whose layout extractor crashes when ``HOME`` is unset
+(runs/r63_release_1_2_signed.rst). With that mended in ``make signoff``, the
+layout gave SIGNOFF PASS from clean checkouts with ``--record`` (run r64,
+commit ``98313ee``) and with ``--release`` (run r65, commit ``823ac44``). It
+replaces the layout of ``11157d0`` as release 1.2.
 
 What changed:
 
@@ -57,14 +58,20 @@ What was run
 clean checkout, rebuilt run r58's layout byte for byte, passed every project
 check, built the hand-off folder and ran the whole sign-off with the kit's
 extra DRC rules: 28 checks passed, and LVS stopped on a crash of the layout
-extractor (runs/r59_release_1_2_power.rst). ``signoff run --only lvs`` on the
-same build passed 11 of 11 (r59b). ``make signoff RUN=r60
-SIGNOFF_FLAGS=--release`` at ``303e475``, in a clean checkout, passed every
-project check, built the hand-off folder, and gave 29 passed with the same
-LVS crash; ``signoff run --release`` again on that build, alone on the
-machine (r60b), gave the same. ``make ci CORES=8-14 THREADS=7`` passed from a clean
-checkout of ``7936b6a`` with an empty home folder in 26 min 11 s, on 7 cores
-beside run r59 (run r61).
+extractor (runs/r59_release_1_2_power.rst). Runs r60, r60b and r62 stopped
+the same way. The extractor crashes when ``HOME`` is unset, as those runs
+were started; ``make signoff`` now gives it ``build/home`` then
+(runs/r63_release_1_2_signed.rst). ``signoff run --release`` on r60's build
+with ``HOME`` set gave SIGNOFF PASS (r63). From clean checkouts, ``make
+signoff RUN=r64 SIGNOFF_FLAGS=--record`` at ``98313ee``, started without
+``HOME``, and ``make signoff RUN=r65 SIGNOFF_FLAGS=--release`` at
+``823ac44`` rebuilt the same layout (the final DEF's checksum equals r58's),
+passed every project check, built the hand-off folder and gave SIGNOFF PASS
+(29 and 30 checks passed). r64's figures equal r59's, which
+runs/signoff.csv holds. ``.ci/run`` passed from a clean checkout of
+``e8b9014`` in 18 min 34 s, with the function checks beside the layout
+checks (run r67); in the old order, beside run r64, ``make ci`` had taken 31
+min 20 s (r66).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +79,7 @@ beside run r59 (run r61).
    * - figure
      - release 1.1
      - release 1.2 as first signed off (r45, r48)
-     - release 1.2 (r59)
+     - release 1.2 (r59, r64, r65)
    * - setup slack at slow, hold slack at fast (sign-off)
      - +0.373 ns, +0.057 ns
      - +0.349 ns, +0.136 ns
@@ -128,14 +135,11 @@ beside run r59 (run r61).
    * - CI from a clean checkout
      - 28 min 55 s
      - 27 min 21 s
-     - 26 min 11 s
+     - 18 min 34 s (r67)
 
 What remains open
 ~~~~~~~~~~~~~~~~~
 
-- A whole sign-off run of the power-sized layout with SIGNOFF PASS: the LVS
-  step's layout extractor crashed in runs r59, r60, r60b and r62, and passed
-  alone (r59b).
 - The data paths are closed on the sign-off's parasitics only. On the kit's
   maximum rules at slow the setup is -4.870 ns in ``func``, on long
   wire-dominated paths such as ``g_engine[0].u_engine.tap_valid`` to

@@ -63,3 +63,6 @@ r60,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff
 r60b,111616,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --release again on r60's build alone on the machine: lvs stopped on the extractor's crash again (709 s); the extractor run by hand on the same GDS finished
 r63,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,signoff run --release on r60's build with HOME set: SIGNOFF PASS (30 passed); lvs 11 of 11; the crashes of r59 to r62 follow an unset HOME
 r64,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --record at 98313ee from a clean checkout started with HOME unset: SIGNOFF PASS (29 passed) with the extra DRC rules; power 154.27 mW; runs/signoff.csv unchanged; 108 min 20 s
+r65,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --release at 823ac44 from a clean checkout: SIGNOFF PASS (30 passed); every project check passed and the hand-off folder was built; 48 min 59 s
+r66,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make ci CORES=8-14 THREADS=7 from a clean checkout of 98313ee with its own home folder beside r64's flow: passed in 31 min 20 s
+r67,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,.ci/run (make ci) from a clean checkout of e8b9014 with HOME unset alone on the machine: function checks beside the layout checks on cores 8-14; passed in 18 min 34 s

@@ -19,13 +19,16 @@ and one per engine.
 to 16 taps that meets the specification's clock limits on the kit's maximum
 extraction rules as well as on the sign-off's parasitics, and sizes its trees
 down for power (doc/release.rst). Its power on the workload is 154.3 mW, 2.2%
-above release 1.1's and within the release's aim of 3% (run r59). This layout (commit 7936b6a) passed every project check and every sign-off
-check but LVS, whose layout extractor crashed in each whole sign-off run (r59
-with `--record`, r60 with `--release`); LVS of the same layout passed when
-the sign-off ran it alone (r59b). It is therefore not signed off yet, and
-release 1.2 as first signed off, at commit 11157d0 with 161.4 mW (SIGNOFF
-PASS with `--release`, run r48), stays the signed-off hand-off. Release 1.1 (commit ba0fa0d) stays buildable
-from its commit. The hand-off folder is built by `make handoff` or `make
+above release 1.1's and within the release's aim of 3% (run r59). This
+layout (that of commit 7936b6a, which later commits rebuild byte for byte)
+is signed off: `make signoff` from clean checkouts gave SIGNOFF PASS with
+`--record`, the kit's extra DRC rules included (run r64, commit 98313ee),
+and with `--release` (run r65, commit 823ac44). The whole runs before them
+(r59 to r62) had stopped in LVS, because the sign-off's layout extractor
+crashes when HOME is unset; `make signoff` now gives it a home folder
+(runs/r63_release_1_2_signed.rst). It replaces release 1.2 as first signed
+off (commit 11157d0, 161.4 mW, run r48). Release 1.1 (commit ba0fa0d) stays
+buildable from its commit. The hand-off folder is built by `make handoff` or `make
 signoff` (doc/integration.rst).
 
 ![Cell density of the routed block](doc/layout.png)
@@ -44,8 +47,8 @@ name their make target. Run names refer to runs/runs.csv.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | open for this layout: `--release` gave SIGNOFF FAIL, 29 passed and lvs stopped on a crash of the sign-off's layout extractor (r60); the same again on the same build (r60b). Release 1.2 as first signed off: SIGNOFF PASS (r48, 11157d0) | r60, r60b, 303e475 |
-| sign-off with the kit's extra DRC rules | SIGNOFF PASS | open: 28 passed, DRC with the extra rules among them, and lvs stopped on the extractor's crash (r59); a second run beside r60 was ended when the machine ran out of memory (r62) | r59, 7936b6a; r62, c1cc42f |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, from a clean checkout (make signoff); also on r60's build (r63) | r65, 823ac44; r63, 303e475 |
+| sign-off with the kit's extra DRC rules | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 passed, from a clean checkout started without HOME (make signoff) | r64, 98313ee |
 | clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.350 ns (sign-off slack) | r59, 7936b6a |
 | setup and hold in func and shift at slow and fast | no negative slack | 39 of 39 items pass; hold +0.134 ns at fast (sign-off slack) | r59, 7936b6a |
 | throughput | at most 110,592 cycles a slot | 95,317 cycles (sign-off bench, bench_slot_cycles) | r59, 7936b6a |
@@ -66,10 +69,10 @@ name their make target. Run names refer to runs/runs.csv.
 | equivalence of the last netlist with the RTL | proved | sign-off equiv and rtl pass; make equiv EQUIVALENT in two chained steps (scan held off) | r59, 7936b6a |
 | power on the workload | release aim: at most 3% over release 1.1's 150.9 mW (155.4 mW) | 154.3 mW, 2.2% over; the clock trees 26.9 mW (sign-off power, clock_power_mw; 1.1: 23.8 mW) | r59, 7936b6a |
 | static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.05% (0.54 mV) on VDD (sign-off ir) | r59, 7936b6a |
-| DRC and LVS of the GDS | no marker | DRC passes with the extra rules (r59) and without (r60); LVS passed 11 of 11 when run alone (r59b) and stopped on the extractor's crash in every whole sign-off run (r59, r60, r60b, r62); SRAMs as the kit's black boxes, density not run | r59, r59b, r60 |
+| DRC and LVS of the GDS | no marker | DRC passes with the extra rules (r64) and without (r65); LVS passes 11 of 11 (r63, r64, r65); SRAMs as the kit's black boxes, density not run | r64, r65 |
 | models (Liberty at three corners, LEF) | port arcs and clock latency within 5% of the routed block | 518 figures a corner, all within 0.29% (make check-views) | r59, 7936b6a |
 | two abutted instances timed from the models | setup and hold at slow and fast | 128 links met; least 2.022 ns of setup at slow, 0.490 ns of hold at fast (make check-abutment) | r59, 7936b6a |
-| CI | green, aiming at 30 minutes | make ci passed from a clean checkout in 26 min 11 s on 7 cores beside a sign-off run | r61, 7936b6a |
+| CI | green, aiming at 30 minutes | `.ci/run` passed from a clean checkout in 18 min 34 s, alone, the function checks beside the layout checks (31 min 20 s in the old order beside another run, r66) | r67, e8b9014 |
 
 ## Building and testing
 
@@ -85,13 +88,18 @@ flow at full size through detailed routing and its ECO, the early sign-off
 on the placed design, the floorplan and scan check and its deliberately
 broken input, the equivalence proof of the last netlist, the scan shift,
 four-state and clock checks (on the sign-off's parasitics and on the kit's maximum rules), the view and abutment checks, and the outline
-and stack checks of the final GDS, each with its broken input.
+and stack checks of the final GDS, each with its broken input. Where the
+machine has cores past the flow's 0 to 7, the function checks and the
+model's self-check run on them beside the layout checks (`CI_SIDE_CORES=`
+runs them first), and the target fails if either side fails.
 
 `make signoff RUN=name` rebuilds the block from a clean checkout to GDS and
 the hand-off views, runs the project's own checks, builds the hand-off folder
 (`make handoff`, in build/handoff) and then runs the whole sign-off. Give
 `SIGNOFF_FLAGS=--release` for the release bars, or `SIGNOFF_FLAGS=--record`
 to write runs/signoff.csv; the sign-off takes one or the other in a run.
+The sign-off's layout extractor crashes when HOME is unset, so `make
+signoff` gives it build/home in a shell without one.
 
 The documents are in doc/: the specification, the interface guide, the
 integration notes with the hand-off views, the design review, the
@@ -116,20 +124,13 @@ down for power within the latency and a budget of wire sensitivity, and the
 block draws 154.3 mW on the workload, 2.2% over release 1.1 and within the
 release's 3% (run r59). `make check-clocks-max` judges the maximum rules in
 CI and in `make signoff`, and fails on release 1.1's layout. Sign-off slack
-is +0.350 ns of setup and +0.134 ns of hold. `make signoff` from clean checkouts (runs r59 and r60) passed every project check and built the hand-off folder. `make ci`
-passed from a clean checkout in 26 min 11 s (run r61). signoff/pending is
-empty.
+is +0.350 ns of setup and +0.134 ns of hold. `make signoff` from clean
+checkouts passed every project check, built the hand-off folder and gave
+SIGNOFF PASS with `--record` (run r64) and with `--release` (run r65).
+`.ci/run` passed from a clean checkout in 18 min 34 s (run r67).
+signoff/pending is empty.
 
-Open:
-
-- A whole sign-off run of the power-sized layout with SIGNOFF PASS. In each
-  of runs r59 (`--record`), r60 and r60b (`--release`) and r62 the sign-off's
-  LVS step stopped when its layout extractor crashed with a segmentation
-  fault right after start-up; every other check passed. `signoff run --only
-  lvs` on r59's build passed 11 of 11 (r59b). No own check stands in for
-  LVS, and no row is in signoff/pending for it. r60b ran with nothing beside
-  it, so the crash is not the load of other runs; why the extractor crashes
-  inside a whole run and not alone is not yet found.
+Open: no item of the specification or of release 1.2.
 
 Weaknesses that stand:
 
@@ -158,7 +159,9 @@ Weaknesses that stand:
   (doc/integration.rst).
 - DRC and LVS treat the SRAMs as the kit's black boxes, and metal density is
   left to the chip.
-- CI takes 26 to 29 minutes, close to its aim of 30.
+- `make ci` keeps under 30 minutes by running its function checks on cores
+  8 and up beside the flow; on a machine of fewer than 12 cores, or with
+  CORES other than 0-7, it runs them first, and took 26 to 31 minutes so.
 
 The block is one hardened level, so there is no flat timing across a
 hierarchy to run.
