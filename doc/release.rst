@@ -67,11 +67,11 @@ signoff RUN=r64 SIGNOFF_FLAGS=--record`` at ``98313ee``, started without
 ``HOME``, and ``make signoff RUN=r65 SIGNOFF_FLAGS=--release`` at
 ``823ac44`` rebuilt the same layout (the final DEF's checksum equals r58's),
 passed every project check, built the hand-off folder and gave SIGNOFF PASS
-(29 and 30 checks passed). r64's figures equal r59's, which
-runs/signoff.csv holds. ``.ci/run`` passed from a clean checkout of
-``e8b9014`` in 18 min 34 s, with the function checks beside the layout
-checks (run r67); in the old order, beside run r64, ``make ci`` had taken 31
-min 20 s (r66).
+(29 and 30 checks passed). r64's DRC took in the kit's extra rules, and its
+figures equal r59's, which runs/signoff.csv holds. ``.ci/run`` passed from a
+clean checkout of ``e8b9014`` in 18 min 34 s, with the function checks
+beside the layout checks (run r67); in the old order, beside run r64, ``make
+ci`` had taken 31 min 20 s (r66).
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,8 @@ What remains open
 Release 1.1
 -----------
 
-Release 1.1 is the second hand-off of Dowitcher-CE, at commit ``ba0fa0d``.
+Release 1.1 is the second hand-off of Dowitcher-CE, at commit ``ba0fa0d``,
+and stays buildable from that commit.
 It keeps release 1.0's RTL, frozen at commit ``d815cf1``, its testbench, its
 constraints and its outline of 2,614.08 by 1,742.58 um, and changes the
 block's edges, so that copies can be stacked in a column.

@@ -21,7 +21,7 @@ seconds of wall time.
    * - floorplan and scan check, and its broken input
      - pass, and the broken input fails on the turned SRAM and the moved pin
    * - equivalence of the final netlist with the RTL
-     - EQUIVALENT
+     - proved equal
    * - scan shift, four-state and clock checks
      - pass; insertion delay 2.693 ns at slow against 2.7 ns
 
