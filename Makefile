@@ -35,7 +35,9 @@ PLACE_INPUTS = $(BUILD)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/place.
 CTS_INPUTS = $(BUILD)/placed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/cts.tcl flow/clock.tcl
 ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/clock.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(BUILD)/route.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
-FINAL_INPUTS = $(BUILD)/eco.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
+SLEWS_1_INPUTS = $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/eco_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
+SLEWS_INPUTS = $(BUILD)/slews_1.odb $(BUILD)/slews_1.spef $(BUILD)/slews_1_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
+FINAL_INPUTS = $(BUILD)/slews.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
 SIGNOFF_PARASITICS := build/signoff/parasitics
 PARASITICS_INPUTS = $(BUILD)/final/$(TOP).def $(SIGNOFF_CONFIG)
 VIEWS_INPUTS = $(BUILD)/final/$(TOP).odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
@@ -69,7 +71,7 @@ VIEWS_COMMAND = for corner in slow typical fast; do \
 # It reads the layout that the sign-off configuration names, so it follows the default build folder.
 PARASITICS_COMMAND = signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
 
-.PHONY: synth floorplan place cts route eco final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: synth floorplan place cts route eco slews_1 slews final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
@@ -90,7 +92,13 @@ route: cts
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(PNR_COMMAND) flow/eco.tcl,$(BUILD)/eco.odb)
 
-final: eco
+slews_1: eco
+	$(call run_stage,slews_1,$(SLEWS_1_INPUTS),env FLOW_SLEWS_ROUND=1 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews_1.odb)
+
+slews: slews_1
+	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=2 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
+
+final: slews
 	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)
 	$(call run_stage,gds,$(BUILD)/final/$(TOP).def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final/$(TOP).gds)
 
@@ -101,8 +109,8 @@ views: parasitics
 	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
 
 # What CI runs: the full flow through detailed routing and its timing ECO, then the checks of its reports
-ci-flow: eco
-	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP) eco
+ci-flow: slews
+	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP) slews
 
 # Constraints and taps on the placed design
 early: place
@@ -172,7 +180,7 @@ exit $$status
 endef
 
 .PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-clocks check-clocks-bad check-clocks-max \
-    clock-sensitivity slack-sensitivity clock-power
+    clock-sensitivity check-slack-rules clock-power
 
 check-scan:
 	$(CHECK_SIM_ENV) scripts/scan_shift_sim $(BUILD)/final/$(TOP).v $(BUILD)/reports/scan_chains.txt $(CHECK_BUILD)/scan
@@ -262,15 +270,28 @@ clock-sensitivity:
 	@echo "mode  corner  clock      regs  first latest   skew lead_lo lead_hi   slew verdict"
 	@cat $(CHECK_BUILD)/clocks_deck/figures.txt
 
-# Setup and hold of the whole block with the kit's extraction rules of each corner, in both modes
-# The figures judge nothing; only a missing report fails.
-slack-sensitivity: final
+# Setup at slow on the kit's maximum extraction rules, hold at fast on its least rules, in both modes
+# It fails on negative setup, on hold under 0.05 ns and on any pin over its transition limit at slow, and names the
+# worst paths and pins. A miss under a key that signoff/pending lists (slack_rules_setup_MODE, _hold_MODE or
+# _slew_MODE) is printed as open. SLACK_RULES_DATABASE names another layout to check.
+SLACK_RULES_DATABASE ?= $(BUILD)/final/$(TOP).odb
+
+check-slack-rules: final
 	@mkdir -p $(CHECK_BUILD)/slack_rules
-	cp $(BUILD)/final/$(TOP).odb $(CHECK_BUILD)/slack_rules/$(TOP).odb
+	cp $(SLACK_RULES_DATABASE) $(CHECK_BUILD)/slack_rules/$(TOP).odb
+	@rm -f $(CHECK_BUILD)/slack_rules/*.status
+	@for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	    echo "check-slack-rules: $$mode at $$corner, log in $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log"; \
+	    ( env SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_DATABASE=$(CHECK_BUILD)/slack_rules/$(TOP).odb \
+	        SLACK_PENDING=signoff/pending $(CLOCK_COMMAND) scripts/slack_rules.tcl \
+	        > $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log 2>&1; \
+	        echo $$? > $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.status ) & \
+	done; done; wait
 	@status=0; for mode in $(CLOCK_MODES); do for corner in slow fast; do \
-	    env SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_DATABASE=$(CHECK_BUILD)/slack_rules/$(TOP).odb \
-	        $(CLOCK_COMMAND) scripts/slack_rules.tcl > $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -A5 '^slack: .* worst' $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log || status=1; \
+	    log=$(CHECK_BUILD)/slack_rules/$${mode}_$$corner.log; \
+	    grep -A5 '^slack: .* worst' $$log || { echo "FAIL  no slack report for $$mode at $$corner, see $$log"; status=1; }; \
+	    grep -E '^  slew |^(PASS|FAIL|OPEN) ' $$log || { echo "FAIL  no verdict for $$mode at $$corner, see $$log"; status=1; }; \
+	    [ "$$(cat $(CHECK_BUILD)/slack_rules/$${mode}_$$corner.status 2>/dev/null)" = 0 ] || status=1; \
 	done; done; exit $$status
 
 # Power of the clock trees at typical, from a stage's database and a sign-off run's simulated activity

@@ -21,7 +21,7 @@ equiv: final
 # one after the other. CI_SIDE and CI_LAYOUT name the two sides.
 CI_SIDE := ci-function ci-model
 CI_LAYOUT := ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
-    check-clocks-max check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
+    check-clocks-max check-slack-rules check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
 CI_SIDE_CORES ?= $(shell n=$$(nproc); [ "$(CORES)" = 0-7 ] && [ $$n -ge 12 ] && echo 8-$$((n - 1)))
 CI_SIDE_THREADS ?= $(shell n=$$(nproc); echo $$((n - 8)))
 
@@ -51,7 +51,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@test -n "$(RUN)" || { echo "signoff: name the run, for example RUN=r25"; exit 1; }
-	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks check-clocks-max check-views check-abutment check-outline check-stack
+	$(MAKE) equiv check-floorplan check-scan check-four-state check-clocks check-clocks-max check-slack-rules check-views check-abutment check-outline check-stack
 	$(MAKE) handoff RUN=$(RUN)
 	@mkdir -p build/home
 	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)

@@ -50,3 +50,7 @@ lassign [flow_report_timing eco] setup tns hold
 flow_figure eco setup_slack_ns $setup
 flow_figure eco tns_ns $tns
 flow_figure eco hold_slack_ns $hold
+
+# Extraction on the kit's maximum rules for the slew repair
+extract_parasitics -ext_model_file $max_rules
+write_spef $build_dir/eco_max.spef

@@ -1,7 +1,7 @@
 # Dowitcher final database
 
 source [file join [file dirname [info script]] lib.tcl]
-flow_open eco
+flow_open slews
 
 # Supplies of every cell, fill included
 global_connect

@@ -41,6 +41,24 @@ proc flow_set_rc {} {
     set_dont_use $dont_use_cells
 }
 
+# Wire values of the data repairs: the slow corner on the kit's maximum rules, the fast corner on the fit
+# Source none sets the values for the nets that a repair changes and keeps the parasitics already read.
+proc flow_estimate_data {source} {
+    flow_set_rc
+    set resistance_scale [dict get $::max_rules_data_scale resistance]
+    set capacitance_scale [expr {[dict get $::corner_capacitance slow] * [dict get $::max_rules_data_scale capacitance]}]
+    set clock_scale [expr {[dict get $::corner_capacitance slow] * [dict get $::max_rules_scale capacitance]}]
+    foreach {layer resistance capacitance} $::layer_rc {
+        set_layer_rc -corner slow -layer $layer -resistance [expr {$resistance * $resistance_scale}] \
+            -capacitance [expr {$capacitance * $capacitance_scale}]
+    }
+    set_wire_rc -corner slow -signal -resistance [expr {[lindex $::signal_wire_rc 0] * $resistance_scale}] \
+        -capacitance [expr {[lindex $::signal_wire_rc 1] * $capacitance_scale}]
+    set_wire_rc -corner slow -clock -resistance [expr {[lindex $::clock_wire_rc 0] * $resistance_scale}] \
+        -capacitance [expr {[lindex $::clock_wire_rc 1] * $clock_scale}]
+    if {$source ne "none"} { estimate_parasitics -$source }
+}
+
 # Read a SPEF of typical capacitance into every corner, scaled as the sign-off scales it
 proc flow_read_spef {file} {
     foreach corner $::flow_corners {
@@ -77,7 +95,7 @@ proc flow_constrain {} {
 proc flow_open {stage {corners {slow fast}}} {
     flow_read_views $corners
     read_db [expr {$stage eq "final" ? "$::build_dir/final/$::design_top" : "$::build_dir/$stage"}].odb
-    if {[info exists ::env(FLOW_TREE_BUILT)] || $stage in {cts route eco final}} {
+    if {[info exists ::env(FLOW_TREE_BUILT)] || $stage in {cts route eco slews_1 slews final}} {
         set ::clock_tree_built 1
     }
     flow_set_rc

@@ -28,6 +28,8 @@ set corner_libs {
     typical {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
 set rc_rules $kit_tech/librelane/openrcx/IHP_rcx_patterns.rules
+set max_rules $kit_tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+set min_rules $kit_tech/librelane/openrcx/ihp-sg13g2.min.magic.rules
 
 # Cells the steps may not use
 # Scan flops and clock gates enter only where the scan swap or the RTL put them.
@@ -75,3 +77,10 @@ set bus_channel_um 130.0
 # run r28. The tree is built and balanced on both sets of values.
 set max_rules_scale {resistance 1.18 capacitance 2.26}
 set clock_slew_limit 0.25
+
+# Data paths on the kit's maximum extraction rules
+# On run r58's layout the maximum rules gave 2.57 times the sign-off's wire capacitance at slow over all 130,961
+# nets, nearly the same on short and long nets (run r68). Nets that the slew ECO adds take these values at slow
+# (specification, data path electrical rules). A driver carries at most 700 um of wire.
+set max_rules_data_scale {resistance 1.18 capacitance 2.57}
+set max_wire_um 700

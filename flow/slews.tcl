@@ -1,0 +1,121 @@
+# Dowitcher slew ECO on the routed design
+
+source [file join [file dirname [info script]] lib.tcl]
+
+# Rounds
+# The first round starts from the timing ECO. New routes leave a few pins over the limit, and a round cannot extract
+# its own routes and go on, as extraction drops the router's patches from the database, so a second round in a
+# session of its own repairs those.
+set round $::env(FLOW_SLEWS_ROUND)
+set from [dict get {1 eco 2 slews_1} $round]
+set stage [dict get {1 slews_1 2 slews} $round]
+flow_open $from
+
+# Time the routed design, slow on the kit's maximum rules
+# Both extractions come from the routed wires of the stage before, so every net has parasitics of the layout that
+# opens here.
+flow_read_spef $build_dir/$from.spef
+read_spef -corner slow $build_dir/${from}_max.spef
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/${stage}_start.electrical.txt
+set slews [sta::max_slew_violation_count]
+flow_figure $stage start_slew_violations $slews
+flow_note "$stage: $slews pins over their transition limit on the maximum rules"
+
+# Buffers and inverters behind tie cells that are too small for their load on the maximum rules
+# The timer holds a tie cell's net constant and times no edge on it or behind it, so the slew repair passes over
+# the trees of buffers and inverters that feed tied pins, while the sign-off judges each by its load (81 pins up to
+# 0.806 ns at slow in run r74). Each cell takes the smallest size of its kind whose edge at slow stays within the
+# limit less 10% at its load, for an input edge at that value too, from the slow Liberty.
+set tie_tree_loads {
+    buf {sg13g2_buf_1 0.084 sg13g2_buf_2 0.168 sg13g2_buf_4 0.334 sg13g2_buf_8 0.672 sg13g2_buf_16 1.340}
+    inv {sg13g2_inv_1 0.075 sg13g2_inv_2 0.150 sg13g2_inv_4 0.300 sg13g2_inv_8 0.600 sg13g2_inv_16 1.195}
+}
+proc slews_tie_buffers {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+        }
+    }
+    set small {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} continue
+            set sizes [dict get $::tie_tree_loads $kind]
+            if {![dict exists $sizes $master]} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                lappend nets [$output getNet]
+                set load [get_property [get_nets [[$output getNet] getName]] capacitance]
+                set size [lindex $sizes end-1]
+                foreach {cell most} $sizes {
+                    if {$load <= $most} { set size $cell; break }
+                }
+                if {[lsearch [dict keys $sizes] $size] > [lsearch [dict keys $sizes] $master]} {
+                    lappend small $inst $size
+                }
+            }
+        }
+    }
+    return $small
+}
+set tie_buffers [slews_tie_buffers]
+flow_figure $stage tie_tree_cells_sized [expr {[llength $tie_buffers] / 2}]
+flow_note "$stage: [expr {[llength $tie_buffers] / 2}] cells behind tie cells too small for their load"
+
+# Repair the slews and then the hold that the stronger cells take
+# The repair keeps 5% of each limit in hand for the detours of the new routes, which left 133 pins up to 0.66 ns
+# with none kept (run r73); the second round takes the rest.
+set slew_repair_margin 5
+# Hold repair may break setup on the maximum rules, since the sign-off's setup at slow has the room.
+if {$slews || [llength $tie_buffers]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach {inst size} $tie_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    flow_estimate_data none
+    repair_design -slew_margin $slew_repair_margin
+    repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
+    detailed_placement
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build_dir/reports/$stage.drc -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    flow_note "$stage: repaired and routed again"
+} else {
+    flow_note "$stage: no pin or tie buffer over its limit, nothing to repair"
+}
+detailed_route -check_only -output_drc $build_dir/reports/$stage.check.drc
+flow_figure $stage router_violations [flow_count_violations $build_dir/reports/$stage.check.drc]
+flow_checks $stage
+flow_save $stage
+
+# Timing on the extraction that the sign-off's follows
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/$stage.spef
+flow_read_spef $build_dir/$stage.spef
+lassign [flow_report_timing $stage] setup tns hold
+flow_figure $stage setup_slack_ns $setup
+flow_figure $stage tns_ns $tns
+flow_figure $stage hold_slack_ns $hold
+
+# Timing on the kit's maximum rules at slow and least rules at fast
+extract_parasitics -ext_model_file $max_rules
+write_spef $build_dir/${stage}_max.spef
+read_spef -corner slow $build_dir/${stage}_max.spef
+extract_parasitics -ext_model_file $min_rules
+write_spef $build_dir/${stage}_min.spef
+read_spef -corner fast $build_dir/${stage}_min.spef
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$stage.electrical_rules.txt
+flow_figure $stage slew_violations_rules [sta::max_slew_violation_count]
+lassign [flow_report_timing ${stage}_rules] setup tns hold
+flow_figure $stage setup_slack_ns_maximum $setup
+flow_figure $stage hold_slack_ns_minimum $hold
