@@ -36,7 +36,9 @@ CTS_INPUTS = $(BUILD)/placed.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/cts.tcl flo
 ROUTE_INPUTS = $(BUILD)/cts.odb $(CONSTRAINTS) $(FLOW_LIBRARY) flow/route.tcl flow/clock.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(BUILD)/route.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
 SLEWS_1_INPUTS = $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/eco_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
-SLEWS_INPUTS = $(BUILD)/slews_1.odb $(BUILD)/slews_1.spef $(BUILD)/slews_1_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
+SLEWS_2_INPUTS = $(BUILD)/slews_1.odb $(BUILD)/slews_1.spef $(BUILD)/slews_1_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
+ECO_2_INPUTS = $(BUILD)/slews_2.odb $(BUILD)/slews_2.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
+SLEWS_INPUTS = $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef $(BUILD)/eco_2_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
 FINAL_INPUTS = $(BUILD)/slews.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
 SIGNOFF_PARASITICS := build/signoff/parasitics
 PARASITICS_INPUTS = $(BUILD)/final/$(TOP).def $(SIGNOFF_CONFIG)
@@ -71,7 +73,7 @@ VIEWS_COMMAND = for corner in slow typical fast; do \
 # It reads the layout that the sign-off configuration names, so it follows the default build folder.
 PARASITICS_COMMAND = signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
 
-.PHONY: synth floorplan place cts route eco slews_1 slews final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: synth floorplan place cts route eco slews_1 slews_2 eco_2 slews final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
@@ -95,8 +97,14 @@ eco: route
 slews_1: eco
 	$(call run_stage,slews_1,$(SLEWS_1_INPUTS),env FLOW_SLEWS_ROUND=1 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews_1.odb)
 
-slews: slews_1
-	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=2 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
+slews_2: slews_1
+	$(call run_stage,slews_2,$(SLEWS_2_INPUTS),env FLOW_SLEWS_ROUND=2 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews_2.odb)
+
+eco_2: slews_2
+	$(call run_stage,eco_2,$(ECO_2_INPUTS),env FLOW_ECO_FROM=slews_2 FLOW_ECO_STAGE=eco_2 $(PNR_COMMAND) flow/eco.tcl,$(BUILD)/eco_2.odb)
+
+slews: eco_2
+	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=3 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
 
 final: slews
 	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)

@@ -25,6 +25,3 @@ set_timing_derate -late -net_delay 1.05
 # The clock transition limit holds at every pin of both trees, at every corner (specification, clock distribution).
 set_max_fanout 8 [current_design]
 set_max_transition -clock_path 0.25 [all_clocks]
-# Data pins keep 0.6 ns at every corner, and at slow on the kit's maximum extraction rules too (specification,
-# data path electrical rules).
-set_max_transition 0.6 [current_design]

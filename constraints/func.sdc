@@ -2,6 +2,7 @@
 
 set core_period 6.1035
 source [file join [file dirname [info script]] clocks.sdc]
+source [file join [file dirname [info script]] transition.sdc]
 
 # Functional mode holds the test logic off.
 set_case_analysis 0 [get_ports test_mode]

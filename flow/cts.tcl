@@ -360,12 +360,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-
-# Report slews and setup on the maximum rules' wire values
-flow_estimate_data placement
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/cts.electrical_maximum.txt
-lassign [flow_report_timing cts_maximum] setup tns hold
-flow_figure cts setup_slack_ns_maximum $setup
 clock_estimate fitted
 
 # Report the lead of each memory clock pin

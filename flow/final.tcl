@@ -15,8 +15,9 @@ write_verilog -remove_cells {sg13g2_fill_*} $build_dir/final/$design_top.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $build_dir/final/${design_top}_power.v
 flow_save final $build_dir/final/$design_top
 
-# Electrical limits on extracted wires
+# Electrical limits on extracted wires, with the modes' data transition limit
 # The database is written first, as extraction drops the router's patches.
+read_sdc constraints/transition.sdc
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/final/$design_top.spef
 flow_read_spef $build_dir/final/$design_top.spef

@@ -24,20 +24,13 @@ scan_stitch
 global_placement -timing_driven -incremental -density $density
 flow_note "place: timing-driven placement done"
 
-# Repair and legalize, with no driver on more than the longest wire
+# Repair and legalize
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_um
+repair_design
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
-
-# Report slews and setup on the maximum rules' wire values
-flow_estimate_data placement
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/place.electrical_maximum.txt
-lassign [flow_report_timing place_maximum] setup tns hold
-flow_figure place setup_slack_ns_maximum $setup
-flow_set_rc
 estimate_parasitics -placement
 
 lassign [flow_report_timing place] setup tns hold

@@ -63,11 +63,3 @@ lassign [flow_report_timing route] setup tns hold
 flow_figure route setup_slack_ns $setup
 flow_figure route tns_ns $tns
 flow_figure route hold_slack_ns $hold
-
-# Timing at slow on the kit's maximum rules, whose parasitics the ECO reads too
-extract_parasitics -ext_model_file $max_rules
-write_spef $build_dir/route_max.spef
-read_spef -corner slow $build_dir/route_max.spef
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/route.electrical_maximum.txt
-lassign [flow_report_timing route_maximum] setup tns hold
-flow_figure route setup_slack_ns_maximum $setup

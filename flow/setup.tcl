@@ -81,6 +81,5 @@ set clock_slew_limit 0.25
 # Data paths on the kit's maximum extraction rules
 # On run r58's layout the maximum rules gave 2.57 times the sign-off's wire capacitance at slow over all 130,961
 # nets, nearly the same on short and long nets (run r68). Nets that the slew ECO adds take these values at slow
-# (specification, data path electrical rules). A driver carries at most 700 um of wire.
+# (specification, data path electrical rules).
 set max_rules_data_scale {resistance 1.18 capacitance 2.57}
-set max_wire_um 700

@@ -5,11 +5,13 @@ source [file join [file dirname [info script]] lib.tcl]
 # Rounds
 # The first round starts from the timing ECO. New routes leave a few pins over the limit, and a round cannot extract
 # its own routes and go on, as extraction drops the router's patches from the database, so a second round in a
-# session of its own repairs those.
+# session of its own repairs those. A second timing ECO then wins back the sign-off's setup, and a third round
+# repairs what that changed.
 set round $::env(FLOW_SLEWS_ROUND)
-set from [dict get {1 eco 2 slews_1} $round]
-set stage [dict get {1 slews_1 2 slews} $round]
+set from [dict get {1 eco 2 slews_1 3 eco_2} $round]
+set stage [dict get {1 slews_1 2 slews_2 3 slews} $round]
 flow_open $from
+read_sdc constraints/transition.sdc
 
 # Time the routed design, slow on the kit's maximum rules
 # Both extractions come from the routed wires of the stage before, so every net has parasitics of the layout that
@@ -70,6 +72,20 @@ set tie_buffers [slews_tie_buffers]
 flow_figure $stage tie_tree_cells_sized [expr {[llength $tie_buffers] / 2}]
 flow_note "$stage: [expr {[llength $tie_buffers] / 2}] cells behind tie cells too small for their load"
 
+# Cells on the clock nets, which legalization leaves in place
+# The clock distribution is that of release 1.2 and meets its limits on the maximum rules with 30 ps to spare, so
+# the cells that the repair adds and sizes move round the tree's cells and the registers.
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} { lappend clock_cells $inst }
+    }
+}
+set clock_cells [lsort -unique $clock_cells]
+flow_note "$stage: [llength $clock_cells] cells on clock nets held in place"
+
 # Repair the slews and then the hold that the stronger cells take
 # The repair keeps 5% of each limit in hand for the detours of the new routes, which left 133 pins up to 0.66 ns
 # with none kept (run r73); the second round takes the rest.
@@ -84,7 +100,9 @@ if {$slews || [llength $tie_buffers]} {
     flow_estimate_data none
     repair_design -slew_margin $slew_repair_margin
     repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
+    foreach inst $clock_cells { $inst setPlacementStatus LOCKED }
     detailed_placement
+    foreach inst $clock_cells { $inst setPlacementStatus PLACED }
     global_route -end_incremental
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
