@@ -37,6 +37,9 @@ it runs, so a new layout that lands during a run does not change it.
    * - ``make check-clocks-max``
      - ``build/flow/final/dowitcher.odb``, the kit's maximum extraction rules, ``constraints/func.sdc``, ``constraints/shift.sdc``, ``signoff/pending``
      - 15 s
+   * - ``make check-slack-rules``
+     - ``build/flow/final/dowitcher.odb``, the kit's maximum and least extraction rules, ``constraints/func.sdc``, ``constraints/shift.sdc``, ``signoff/pending``
+     - 20 s
    * - ``make check-views``
      - the views in ``build/flow/views/``: netlist, SPEF and Liberty of each corner
      - 3 min
@@ -50,8 +53,11 @@ it runs, so a new layout that lands during a run does not change it.
      - ``build/flow/final/dowitcher.gds`` and ``.def``
      - 3.5 min on 8 threads
 
-Every target has a ``-bad`` twin, which feeds the check a broken input and
-passes only if the check fails on exactly the fault that was put in. Run these
+Every target but the two on the kit's maximum rules has a ``-bad`` twin,
+which feeds the check a broken input and passes only if the check fails on
+exactly the fault that was put in. The broken input of those two is an older
+release's layout, named by ``CLOCK_MAX_DATABASE`` or
+``SLACK_RULES_DATABASE``. Run these
 whenever you change a check. The simulations and the timer run on 4 threads
 (``CHECK_THREADS`` in the tools' make include).
 
@@ -336,11 +342,6 @@ gives the lines).
 ``make clock-sensitivity`` times the same layout with the kit's extraction
 rules of each corner (largest at slow, nominal at typical, least at fast) in
 ``func``. It judges nothing and fails only on a missing report.
-``make slack-sensitivity`` does the same for the whole block's setup and hold
-at slow (largest rules) and fast (least rules) in both modes, and prints the
-five worst paths of each. The block is closed on the sign-off's parasitics,
-so these figures are a weakness to know, not a target (the release note
-gives them).
 ``make clock-power`` prices the clock trees at typical: each buffer,
 inverter and clock gate found from the clock pins down, on the activity that
 a sign-off run simulated (``POWER_ACTIVITY``, by default that of the build's
@@ -356,6 +357,52 @@ was seen to fail. The sign-off's power check is the figure that counts.
 another behind 20 small buffers, and one SRAM clock pin is moved onto a
 register leaf. The report at slow in ``func`` must fail on insertion delay,
 on skew and on the memory lead.
+
+Data paths on the kit's rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-slack-rules`` times the whole block from the final database in
+four sessions side by side: ``func`` and ``shift`` at slow with parasitics
+extracted by the kit's maximum rules, and both modes at fast with its least
+rules. At slow it fails on negative setup and on any pin over its
+transition limit (0.6 ns on data pins, 0.25 ns on clock pins), and at fast on
+hold under +0.05 ns (specification, data path electrical rules). Each session
+prints the five worst paths of setup and hold, and the ten worst pins over
+their limit. A check of a session that gives no report fails. A miss under a
+key that ``signoff/pending`` lists (``slack_rules_setup_MODE``,
+``slack_rules_hold_MODE`` or ``slack_rules_slew_MODE``) is printed as
+``OPEN`` and does not fail it. The list holds setup in both modes, which the
+frozen RTL cannot meet on these rules.
+
+The timer holds nets behind tie cells constant and times no edge on them, so
+this check does not see those nets. The sign-off's electrical check does,
+on its own parasitics; the flow sizes them for the maximum rules.
+
+.. list-table:: At slow on the maximum rules and fast on the least rules
+   :header-rows: 1
+
+   * - layout
+     - setup, func
+     - setup, shift
+     - pins over the limit
+     - hold at fast
+     - verdict
+   * - 1.2 (run r58)
+     - -4.870 ns
+     - -1.096 ns
+     - 34,124 (worst 3.852 ns)
+     - +0.117 ns
+     - fails on setup and slews in both modes
+   * - 1.3 (run r83)
+     - -2.188 ns
+     - -0.327 ns
+     - 0 (worst 0.570 ns)
+     - +0.124 ns
+     - passes, setup open in both modes
+
+The 1.2 layout is the check's broken input: ``make check-slack-rules
+SLACK_RULES_DATABASE=`` its database fails in both modes on setup and on the
+pins over the limit (runs/r68_data_paths.rst gives the lines).
 
 Equivalence
 -----------
@@ -565,11 +612,12 @@ layout, with 51 new markers in five rules (runs/r25_stack_edge.rst).
 Layout checked
 --------------
 
-The figures above come from run r28, ``make signoff`` from a clean checkout
-of commit ``486b169``, the layout of release 1.1. The final netlist's SHA-256
-begins ``b7539356df72``, the database's ``7408383c2853`` and the scan
-report's ``43bbb1aad018``. The outline and stack checks were also run on
-release 1.0's layout, where both fail (runs/r25_stack_edge.rst).
+Each table names the run of its figures. The layout of release 1.3 is that
+of run r83 (commit ``efbfd74``), which the release runs rebuild. Its final
+netlist's SHA-256 begins ``fcfe48ecbc9e``, the database's ``756219ea96d0``,
+the DEF's ``3333f870082f`` and the scan report's ``43bbb1aad018``. The
+outline and stack checks were also run on release 1.0's layout, where both
+fail (runs/r25_stack_edge.rst).
 
 What is not checked
 -------------------
@@ -582,6 +630,7 @@ What is not checked
 * The four-state run tracks one slot with both cells enabled at one
   configuration. Configurations with fewer cells, other codes and later slots
   are left to the testbench, which runs in two states.
-* No clock-path slew limit stands in the constraints, so the tree pins are
-  held only to the Liberty's limits, which are far above the slews of the
-  tree.
+* Setup at slow on the kit's maximum rules is not met in either mode; it is
+  listed in ``signoff/pending``. The abutment check times the links between
+  two copies from the views of the sign-off's extraction only, so the links
+  on the maximum rules are not timed.

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and worked concrete cases through it. A
 second review of the plan added five cases, and the closure at the freeze
-outline and the clock distribution added the last two tables. Each row gives
-the failing case, its severity, the fix that the specification now holds, and
-the test or run that covers it.
+outline, the clock distribution and the data paths added the tables after it.
+Each row gives the failing case, its severity, the fix that the specification
+now holds, and the test or run that covers it.
 
 First review
 ------------
@@ -335,3 +335,82 @@ trees' power down (runs/r49_clock_power.rst).
      - moderate
      - The registers' arrivals below a cell are read again after each step.
      - the tree stage's figures, run r53b
+
+Data paths of release 1.3
+-------------------------
+
+The plan for the data paths' electrical rules was reviewed before the release
+layout was chosen, by a reviewer that had only the specification and the plan
+and tried to break both. It read the kit's Liberty and LEF to check the
+numbers. Findings that the reviewer's own estimates made and that the runs
+did not bear out are given with the figure that decided them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The 700 um bound was read against the platform's layer table (1.82 ohm/um on Metal3 with the maximum rules' 1.18), which gives 0.83 ns at the far end of 700 um behind an ``sg13g2_buf_4``.
+     - minor
+     - None needed. The flow's wire values are the ones fitted to the sign-off's parasitics (0.443 ohm/um and 0.164 fF/um on Metal3 at typical), because the platform's table folds the vias into the layers. The specification now names the values that the bound comes from.
+     - specification, data path electrical rules
+   * - D2
+     - The bound does not reach release 1.2's worst nets: 0.30 to 0.38 pF on the maximum rules are 0.12 to 0.15 pF on the fitted values, inside the limit and mostly shorter than 700 um.
+     - serious
+     - The slew ECO judges every pin on the maximum rules' extraction of the routed wires, so these nets are repaired there, not by the bound.
+     - ``make check-slack-rules``, runs r73 to r83
+   * - D3
+     - Nets that an ECO changes are estimated from the layer values, which the plan scaled only for the placement estimate.
+     - moderate
+     - The data repairs scale the slow corner's layer values and placement values alike.
+     - the slew ECO's figures, run r83
+   * - D4
+     - The slew ECO times the slow corner on the maximum rules only, so neither its slew repair nor its hold repair is judged against the sign-off's setup at slow.
+     - moderate
+     - On release 1.2's placement the slew rounds took the sign-off-like setup from +0.284 to -0.004 ns, on the reset tree (run r82). A second timing ECO on the sign-off-like extraction now follows them with 0.15 ns more in hand, and a third round takes the pins that it changed, which left +0.305 ns (run r83).
+     - sign-off slack, runs r82, r83 and the release runs
+   * - D5
+     - The slot buffer SRAMs' clock lead fell to 0.600 to 0.604 ns at the tree (1.2: 0.647 to 0.696 ns), and the worst sign-off path, ``u_slot_buffer.u_sram_3`` to ``rdata[26]``, loses setup one for one with it.
+     - serious
+     - The lead falls because the tap balance puts more delay cells in front of the center taps once placement moves, and other placements broke the lead or latency limit on the maximum rules (runs r79 to r81). Placement, the tree and the first timing ECO are now release 1.2's byte for byte, and the data repairs wait for the routed wires, with the cells on clock nets held in place.
+     - ``make check-clocks`` and ``make check-clocks-max``, runs r83 and r84
+   * - D6
+     - Setup at slow on the maximum rules cannot reach 0 ns with the frozen RTL.
+     - serious
+     - Listed in signoff/pending under ``slack_rules_setup_func`` and ``slack_rules_setup_shift`` with the best figures and their cause; the check prints them as open.
+     - ``make check-slack-rules``, runs r69 to r83
+   * - D7
+     - "Bounded at one core period" reads as 40 ns in ``shift``, while the constraints bound the crossing to 6.1035 ns in both modes, so the ring crossing misses in ``func`` too, hidden behind the worst path.
+     - minor
+     - The specification gives the bound as 6.1035 ns in both modes; the core-to-ring direction has the same bound in the constraints.
+     - ``make check-slack-rules`` (both modes)
+   * - D8
+     - Sharper edges raise the registers' hold need at fast by up to 0.23 ns (from -0.09 ns at a sharp edge to -0.32 ns at 2.51 ns), not 0.1 ns, and the plan repairs no hold on the least rules.
+     - moderate
+     - The specification gives the full range. Hold is repaired on the sign-off-like extraction with 0.1 ns in hand, and the new check holds +0.05 ns at fast on the least rules.
+     - ``make check-slack-rules`` at fast, runs r73 to r83
+   * - D9
+     - Between two abutted copies each sender drives the receiver's wire, which a limit judged on the output load alone misses, and the hand-off views come from the sign-off's extraction only.
+     - moderate
+     - The abutment check times the links from the views; the links on the maximum rules are not timed (doc/checks.rst says so).
+     - ``make check-abutment``, run r84
+   * - D10
+     - Final utilization of 64.1% is over the floorplan check's 62% within 2 points, which only the placed design is held to.
+     - serious
+     - With release 1.2's placement and the repair after routing, final utilization is 63.8% (run r83); the placements that held the limit ended at 64.1 to 66.0% (runs r71 to r78).
+     - runs r71 to r83
+   * - D11
+     - Repeaters spend internal energy per edge several times that of the input pin that they drive, so "their power is mostly that of the larger input pins" is wrong, and 8,000 buffers could take the 4.6 mW of headroom.
+     - serious
+     - The repair waits for the routed wires. The sign-off measured 160.05 mW on the workload with the repair on the global routes (run r72b) and 157.98 mW with it after routing (run r74b); the release runs give the released layout's figure.
+     - sign-off power, runs r72b, r74b and the release runs
+   * - D12
+     - The registers' setup and hold tables step from 0.52 to 1.26 ns, so "inside the dense part of the tables" holds for the cells' delay tables only; the SRAM inputs' own limit of 0.5952 ns is tighter than 0.6 ns.
+     - minor
+     - The specification says so; the tighter limit stands at the SRAM pins.
+     - specification

@@ -83,10 +83,10 @@ above. Below TopMetal1 the block has Metal1 rails and, over the SRAMs, Metal5
 straps of 2 um every 16 um.
 
 On the testbench's sustained workload at 6.1035 ns, at the typical corner,
-the block draws 154.3 mW, of which the clock trees take 26.9 mW and the SRAMs
+the block draws 157.1 mW, of which the clock trees take 26.9 mW and the SRAMs
 13.2 mW. Fed over its TopMetal1 straps with ideal supplies, its static drop
-is 0.05% (0.54 mV) of the supply on VDD and 0.059% (0.71 mV) on VSS (the
-sign-off's power and ir checks, run r59). That is about a fiftieth of the 3%
+is at most 0.051% (0.62 mV) of the supply on either rail (the sign-off's
+power and ir checks, run r85). That is about a fiftieth of the 3%
 per rail that the chip shares out between its levels, so the chip's own
 grid, from the pads to the straps, may take the rest.
 
@@ -107,32 +107,35 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 2.022 ns of setup at slow
+and the specification's uncertainty, leave at least 1.982 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.490 ns of hold at fast (the scan chains), run r59. A copy's clock pin may
-therefore arrive up to 0.49 ns before or after its neighbour's: lateness eats
-the hold margin of the links into the later copy and the setup margin of the
-links out of it, and 0.49 ns is the smaller of the two.
+0.486 ns of hold at fast (the record data and the scan chains), run r85. A
+copy's clock pin may therefore arrive up to 0.48 ns before or after its
+neighbour's: lateness eats the hold margin of the links into the later copy
+and the setup margin of the links out of it, and 0.486 ns is the smaller of
+the two. The links are timed on the views of the sign-off's extraction only,
+not on the kit's maximum rules.
 
 The block's clock tree is an H-tree to 16 taps, with the SRAM clock pins
 0.6 to 0.9 ns ahead of the registers (specification, clock distribution). It
 meets the specification's clock limits both on the sign-off's parasitics and
 at slow on the kit's maximum extraction rules, so a chip that times the block
-with those rules sees the latest register at 2.564 ns and 0.423 ns of skew
-(``make check-clocks-max``, run r59). Its data paths, however, are closed on
-the sign-off's parasitics only. On the kit's maximum rules at slow the
-block's setup is -4.870 ns in ``func`` (``make slack-sensitivity`` on run
-r58's layout, which r59 rebuilt byte for byte), so time the block with the
+with those rules sees the latest register at 2.562 ns and 0.422 ns of skew
+(``make check-clocks-max``, run r83). From release 1.3 its data paths also
+switch within the 0.6 ns transition limit on those rules, and hold at fast on
+the kit's least rules is +0.124 ns. Setup at slow on the maximum rules,
+however, is -2.188 ns in ``func`` and -0.327 ns in ``shift``
+(``make check-slack-rules``, run r83), so time the block's setup with the
 sign-off's extraction or its models.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
 that of the SRAM clock pins, which lead the registers on purpose, and the
-largest that of the latest register. Both equal the routed block's timing
-without derates within 0.05% (run r59). The clock check, which reads the same
-parasitics and adds the 5% late derate and the constraints' input driver at
-the clock port, puts the latest register at 1.992 ns at slow, 0.191 ns after
-the model.
+largest that of the latest register. The views of run r85 match the routed
+block within 0.73% (``make check-views``). The clock check, which reads the
+same parasitics and adds the 5% late derate and the constraints' input
+driver at the clock port, puts the latest register at 1.995 ns at slow,
+0.190 ns after the model.
 
 .. list-table:: Clock latency of the models, in ns
    :header-rows: 1
@@ -141,14 +144,14 @@ the model.
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 0.934 to 1.801
-     - 1.039 to 1.104
+     - 0.934 to 1.805
+     - 1.041 to 1.106
    * - typical
-     - 0.665 to 1.215
-     - 0.685 to 0.728
+     - 0.666 to 1.214
+     - 0.686 to 0.729
    * - fast
-     - 0.507 to 0.896
-     - 0.491 to 0.515
+     - 0.507 to 0.895
+     - 0.492 to 0.516
 
 Programming
 -----------

@@ -712,6 +712,177 @@ Both trees are checked at slow on the kit's maximum rules in ``func`` and
 the limits above) as well as on the sign-off's parasitics at every corner and
 mode.
 
+Data path electrical rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data paths are timed on the sign-off's parasitics at every corner and mode,
+and at slow on the kit's maximum extraction rules, the worst case that a chip
+may time the block with. On the 1.2 layout the maximum rules gave 2.57 times
+the wire capacitance of the sign-off's extraction at slow over all 130,961
+nets, between 2.55 and 2.72 times in every class of net from under 10 fF to
+over 0.3 pF, and their sheet resistance is 1.18 times that of the sign-off's
+rules (run r68). A driver sized on the sign-off's parasitics therefore
+switches about 2.5 times slower on the maximum rules. Release 1.2 had no data
+transition limit of its own, and on those rules at slow 34,124 of its pins
+switched slower than 0.6 ns, 10,852 slower than 1.0 ns and 374 slower than
+2.5 ns. Its setup there was -4.870 ns in ``func`` and -1.096 ns in ``shift``.
+
+Data transition limit
+    Every data pin must switch in 0.6 ns or less, at every corner and mode
+    on the sign-off's parasitics and at slow on the kit's maximum rules. The
+    slow Liberty's default of 2.51 ns is only the end of its tables. The
+    value comes from the slow Liberty and the period:
+
+    * Every register is an ``sg13g2_sdfrbp_1`` after the scan swap. Its setup
+      time at slow grows with the edge at D, from 0.32 to 0.35 ns for a sharp
+      edge to 0.49 to 0.52 ns at 0.52 ns and 0.61 to 0.65 ns at 1.26 ns (clock
+      edge 0.02 ns). At 0.6 ns it costs at most 0.2 ns more than a sharp edge,
+      3% of the 6.1035 ns period, where 1.26 ns would cost 0.3 ns and 2.5 ns
+      0.43 ns.
+    * A cell's delay grows by about 0.35 ns for each ns of its input edge
+      (``sg13g2_inv_1`` at 0.02 pF from 0.156 to 0.348 ns between edges of
+      0.1 and 0.64 ns, ``sg13g2_nand2_1`` from 0.217 to 0.419 ns). A stage fed
+      at the limit is then at most 0.14 ns slower than one fed at 0.2 ns.
+    * The cells' delay tables are characterized at input edges of 0.019,
+      0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns. Above 0.641 ns the points
+      lie twice as far apart, and delays between them are interpolated. The
+      limit keeps every delay arc inside the dense part of its table. The
+      registers' setup and hold tables have points at 0.52 and 1.26 ns only,
+      so they are interpolated at the limit either way.
+    * 0.6 ns is just under a tenth of the period.
+
+    Hold does not bound the limit. At fast a slower edge at D lowers the
+    register's hold time, from -0.09 to -0.10 ns at a sharp edge to -0.19 ns
+    at 0.52 ns and -0.32 ns at 2.51 ns. The sharper edges that the limit
+    brings therefore need up to 0.23 ns more hold at the registers that they
+    reach, which hold repair keeps with its margin of 0.1 ns. The SRAMs'
+    inputs keep their own Liberty limit of 0.595 ns, which is tighter.
+
+    The limit stands in ``constraints/transition.sdc``, as
+    ``set_max_transition`` on the design, which the constraints of ``func``
+    and ``shift`` read after the clock limit of 0.25 ns. The sign-off and the
+    views therefore hold it at every corner and mode. The layout's own
+    constraints leave it out until the slew ECO, so that placement and the
+    clock tree stay those of release 1.2, as the next paragraphs explain.
+
+Longest wire of one driver
+    A long net is driven by an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` at least.
+    The flow's wire values are fitted to the sign-off's parasitics, 0.443
+    ohm/um and 0.164 fF/um for Metal3 at typical, and not taken from the
+    platform's layer table, which folds the vias into the layers. At slow on
+    the maximum rules they give 0.52 ohm/um and 0.47 fF/um (times 1.18, and
+    times 1.12 for the corner and 2.57). An ``sg13g2_buf_4`` with a 0.3 ns
+    input edge reaches 0.6 ns at 0.36 pF. With four loads of 4 fF and the
+    wire's own delay r L (c L / 2 + C\ :sub:`pins`), 0.07 ns at 730 um, the
+    far end meets the limit up to 730 um of wire, and the bound is 700 um. A
+    weaker cell is held shorter by the transition limit itself: an
+    ``sg13g2_buf_2`` reaches 0.6 ns at 360 um and an ``sg13g2_buf_1`` at 160
+    um. With the limit met on the routed wires at slow on the maximum rules,
+    no ``sg13g2_buf_4`` carries more than this, and weaker cells less. The
+    bound is not given to placement's repair, because on this floorplan every
+    change of placement ahead of the tree moved a clock limit on the maximum
+    rules (below).
+
+Repairs on the maximum rules
+    Release 1.2's clock tree meets its limits on the maximum rules with little
+    to spare: the engine SRAMs lead by up to 0.870 ns against 0.9 ns, and the
+    latest register is at 2.564 ns against 2.7 ns. Its sizes were chosen on
+    its own placement, so the data repairs must not move the cells ahead of
+    the tree. Each of three placements that held the limit before the tree
+    broke one clock limit there: the engine 0 SRAM's lead reached 0.928 ns
+    with the limit in the placer and its repairs and the wire bound (run
+    r79), the latest register 2.705 ns with the limit and the bound in the
+    repairs after the placer (run r80), and the lead 0.942 ns with the limit
+    alone in those repairs (run r81).
+
+    Placement, the tree, global routing and the timing ECO therefore run as
+    in release 1.2, with setup and hold repaired on the fitted values and,
+    after routing, on the extraction that the sign-off's follows. The limit
+    is then met by a slew ECO in three rounds, each in a session of its own.
+    A round extracts the routed wires with the maximum rules and times the
+    slow corner on them, and the fast corner on the sign-off-like
+    extraction. It sizes the trees of buffers and inverters behind tie cells
+    for their load, repairs every pin over its limit with 5% of the limit in
+    hand for the new routes, repairs the hold that the stronger cells take,
+    and routes the changed nets again. Legalization leaves the cells on clock
+    nets, the tree's cells and the registers, where they are. The second
+    round takes the pins that the first round's new routes left over the
+    limit. The buffers that these rounds put on the maximum rules' slow nets
+    cost the sign-off's setup, most on the reset tree (from +0.284 to -0.004
+    ns in run r82), so a second timing ECO on the sign-off-like extraction
+    follows them, with 0.15 ns more in hand, and a third round takes the few
+    pins that it changed. Nets that a round adds are estimated at slow with
+    the fitted values times 1.18 in resistance and 2.57 in capacitance, on
+    the layers and for the placement estimate alike (2.26 on clock wires, as
+    the tree is sized).
+
+    The timer holds a tie cell's net constant and times no edge behind it,
+    so the electrical repair passes over tie trees, while the sign-off judges
+    each of their cells by its load. Each takes the smallest size of its kind
+    that stays within the limit less 10% at its load, from the slow Liberty
+    (``sg13g2_buf_1`` to ``_16`` up to 0.084, 0.168, 0.334, 0.672 and 1.340
+    pF, ``sg13g2_inv_1`` to ``_16`` up to 0.075, 0.150, 0.300, 0.600 and
+    1.195 pF). The repair waits for the routed wires also because on the
+    global routes it buffers nets that only come near a limit, for what
+    routing may add: with the maximum rules' values there it took 8,798
+    buffers for 1,188 pins over the limit, and the block reached 66.0%
+    utilization (run r72).
+
+The floorplan makes three kinds of long net. Release 1.2's repairs already
+give them repeaters along their routes; the slew ECO sizes these and adds
+more where a stretch is over the limit on the maximum rules, so that each
+driver carries no more wire than the bound allows its size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - nets
+     - route
+     - repeaters that an ``sg13g2_buf_4`` needs at the bound
+   * - engines to the detector (tap bus, ``tap_valid``, ``tap_index``, ``tap_data``)
+     - from the engines' logic west of and in the center column (x up to about 1,000 um) to the detector in the east column (x about 1,900 to 2,300 um), 1.0 to 1.6 mm
+     - at least one, and two on the longest
+   * - slot buffer stack to every engine (read data, pages)
+     - from the stack's pins in the shared channels (x about 1,301 um, y 603 to 1,140 um) to both engines in the west column, 0.5 to 1.3 mm
+     - none to one
+   * - chained buses across the full height
+     - in the 130 um channels on each side of the stack, 1,743 um from the chip port in the south to the record merge in the north
+     - at least two on each bit
+
+Cost
+    On the layout of run r83 the block has 137,751 cells against 130,571 in
+    release 1.2 (+5.5%) and 2,425,025 against 2,335,790 um2 of cell area
+    (+3.8%), counted without fill. Utilization of the core is 63.8% against
+    61.9%, inside the floorplan's 62% within 2 points; placement itself is
+    release 1.2's, at 60.6%. Repeaters spend several times the energy of the
+    input pin that they drive on every edge; the sign-off's power on the
+    workload is given in the release note.
+
+Setup on the maximum rules
+    Setup at slow on the maximum rules is not met with the frozen RTL: -2.188
+    ns in ``func`` and -0.327 ns in ``shift`` (run r83). On the 1.2 layout
+    the kit's least, nominal and maximum rules gave 2.27, 2.58 and 2.88 times
+    the sign-off's typical wire capacitance, and even the least rules read
+    the block's setup at slow as -2.92 ns (run r68). The kit's extraction
+    rules and the sign-off's thus differ in calibration by far more than the
+    corners' spread of 12%. Repairing setup on the maximum rules' values at
+    every step (run r69) took placement to 68.4% utilization, put the latest
+    register at 2.795 ns against the limit of 2.7 ns, and still left -0.739
+    ns. The worst paths are the RLS engines' arithmetic in ``func``
+    (``cycle`` to ``left``) and the ring crossing into the configuration
+    registers, bounded at 6.1035 ns in both modes, which misses in ``func``
+    too behind the worst path. Only an RTL change, a pipeline stage in the
+    engines' products, could close the first.
+
+Checks
+    ``make check-slack-rules`` times the routed block at slow on the maximum
+    rules and at fast on the least rules, in ``func`` and ``shift``. It fails
+    on negative setup at slow, on hold under +0.05 ns at fast, and on any
+    pin over its transition limit at slow, and names the worst paths and
+    pins. The sign-off holds the limit at every corner and mode on its
+    parasitics.
+
 Test
 ----
 

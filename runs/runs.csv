@@ -66,3 +66,21 @@ r64,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff
 r65,111616,signoff,0.350,0.00,0.134,n/a,0,2335790,2614.08 x 1742.58,make signoff --release at 823ac44 from a clean checkout: SIGNOFF PASS (30 passed); every project check passed and the hand-off folder was built; 48 min 59 s
 r66,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,make ci CORES=8-14 THREADS=7 from a clean checkout of 98313ee with its own home folder beside r64's flow: passed in 31 min 20 s
 r67,111622,eco,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,.ci/run (make ci) from a clean checkout of e8b9014 with HOME unset alone on the machine: function checks beside the layout checks on cores 8-14; passed in 18 min 34 s
+r68,111622,final,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,r58's layout on the kit's rule files: wire capacitance 2.27 / 2.58 / 2.88 times the sign-off's typical; 34124 pins over 0.6 ns at slow on the maximum rules (worst 3.852 ns); make check-slack-rules fails on setup and slews in both modes
+r69,112052,eco,0.059,0.00,0.108,34,0,n/a,2614.08 x 1742.58,trial: setup and electrical repair on the maximum rules' values at every step; placement 68.4%; maximum rules: setup -0.739 ns and latest register 2.795 ns over the 2.7 ns limit; dropped
+r70,112052,eco,0.210,0.00,0.127,51,0,n/a,2614.08 x 1742.58,trial: electrical repair on the maximum rules' values at placement / tree / global routes with setup on the fitted values; 2075 pins over after routing; maximum-rule setup -2.613 ns; dropped
+r71,112052,slews,0.155,0.00,0.130,58,0,2519686,2614.08 x 1742.58,trial: r70 with the electrical repair after each setup repair and a slew ECO; 65.9% utilization; maximum-rule setup -2.054 ns; dropped on area
+r72,112052,slews,0.251,0.00,0.127,44,0,2525260,2614.08 x 1742.58,trial: electrical repair on the maximum rules on the global routes and in the slew ECO; 66.0% utilization; 160.05 mW (sign-off power r72b); dropped on area and power
+r73,112052,slews,0.240,0.00,0.127,44,0,2435331,2614.08 x 1742.58,trial: electrical repair on the maximum rules in the slew ECO alone; 64.05% utilization; 133 pins over after its routes
+r74,112052,slews,0.237,0.00,0.128,44,0,2448252,2614.08 x 1742.58,trial: r73 with 10% of the limit in hand; 13 pins over; sign-off r74b: 81 pins over 0.6 ns behind tie cells / setup +0.2395 ns / clocks pass / 157.98 mW
+r75,112052,slews,0.239,0.00,0.128,44,0,n/a,2614.08 x 1742.58,trial: r74 with the tie trees sized for their load; sign-off r75b: electrical and slack pass / setup +0.2415 ns; 11 pins over on the maximum rules
+r76,112052,slews,0.239,0.00,0.128,44,0,2450674,2614.08 x 1742.58,trial: slew ECO in two rounds with 10% in hand; 0 pins over; 64.39% utilization
+r77,112052,slews,0.240,0.00,0.127,44,0,2442890,2614.08 x 1742.58,flow of 7f71d7d (dropped after r79): two rounds with 5% in hand; 0 pins over; maximum-rule setup -2.602 ns func / -0.931 ns shift; least-rule hold +0.122 ns; 64.22% utilization
+r78,112052,slews,0.242,0.00,0.127,44,0,2437333,2614.08 x 1742.58,trial: two rounds with none in hand; 4 pins over; 64.09% utilization; dropped
+r79,112052,eco,n/a,n/a,n/a,44,0,2442890,2614.08 x 1742.58,.ci/run from a clean checkout of 7f71d7d with HOME unset: failed in make check-clocks-max after 886 s; engine 0's SRAM lead 0.928 ns on the maximum rules (limit 0.9); sign-off skew at slow 0.316 ns
+r80,112052,slews,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,trial: the placer's own repair on the Liberty's limit with the 700 um bound; maximum rules: latest register 2.705 ns over the 2.7 ns limit / skew 0.450 ns; dropped
+r81,112052,slews,n/a,n/a,n/a,n/a,0,n/a,2614.08 x 1742.58,trial: the placer's own repair on the Liberty's limit without the bound; maximum rules: lead 0.792 to 0.942 ns over 0.9; dropped
+r82,111622,slews,0.236,0.00,0.134,24,0,2424641,2614.08 x 1742.58,trial: release 1.2's placement / tree / routes / ECO byte for byte and the slew ECO in three rounds with a second timing ECO; the slew rounds took setup to -0.004 ns before it
+r83,111622,slews,0.305,0.00,0.134,24,0,2425025,2614.08 x 1742.58,flow of efbfd74: r82 with 0.15 ns more setup in hand in the second timing ECO; 0 pins over on the maximum rules; setup there -2.188 ns func / -0.327 ns shift; clock as 1.2 on both; 63.82% utilization
+r84,111622,slews,0.305,0.00,0.134,24,0,2425025,2614.08 x 1742.58,.ci/run (make ci) from a clean checkout of efbfd74 with HOME unset alone on the machine: passed in 22 min 28 s; r83's layout byte for byte
+r85,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,make signoff --release in r84's checkout: every project check passed and the hand-off folder was built; sign-off 29 passed and record failed on cell area 2425025 um2 against 2335790 recorded for release 1.2 (SIGNOFF FAIL); power 157.10 mW (clock trees 26.95); 38 min 16 s
