@@ -116,7 +116,7 @@ parasitics: final
 views: parasitics
 	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
 
-# What CI runs: the full flow through detailed routing and its timing ECO, then the checks of its reports
+# What CI runs: the full flow through detailed routing and its timing and slew ECOs, then the checks of its reports
 ci-flow: slews
 	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP) slews
 
