@@ -777,11 +777,13 @@ Longest wire of one driver
     far end meets the limit up to 730 um of wire, and the bound is 700 um. A
     weaker cell is held shorter by the transition limit itself: an
     ``sg13g2_buf_2`` reaches 0.6 ns at 360 um and an ``sg13g2_buf_1`` at 160
-    um. With the limit met on the routed wires at slow on the maximum rules,
-    no ``sg13g2_buf_4`` carries more than this, and weaker cells less. The
-    bound is not given to placement's repair, because on this floorplan every
-    change of placement ahead of the tree moved a clock limit on the maximum
-    rules (below).
+    um. The flow does not hold the bound itself. It is not given to
+    placement's repair, because on this floorplan every change of placement
+    ahead of the tree moved a clock limit on the maximum rules (below), and
+    the repair after routing cuts nets for their slew, not for their length.
+    On run r83's routed wires 503 nets carry more than 700 um of wire, 177
+    of them behind an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` and 3 behind
+    weaker cells, each within the transition limit on the maximum rules.
 
 Repairs on the maximum rules
     Release 1.2's clock tree meets its limits on the maximum rules with little
@@ -828,10 +830,10 @@ Repairs on the maximum rules
     buffers for 1,188 pins over the limit, and the block reached 66.0%
     utilization (run r72).
 
-The floorplan makes three kinds of long net. Release 1.2's repairs already
-give them repeaters along their routes; the slew ECO sizes these and adds
-more where a stretch is over the limit on the maximum rules, so that each
-driver carries no more wire than the bound allows its size.
+The floorplan makes three kinds of long net. The slew ECO holds each to the
+transition limit on the maximum rules, by sizing its driver and repeaters or
+adding repeaters along its route. The table gives what an ``sg13g2_buf_4``
+would need to keep within the bound.
 
 .. list-table::
    :header-rows: 1
