@@ -4,16 +4,16 @@ dowitcher,bench_tap_error_cell0_field1,0.0294
 dowitcher,bench_tap_error_cell0_field2,0.0244
 dowitcher,bench_tap_error_cell1_field1,0.0313
 dowitcher,bench_tap_error_cell1_field2,0.0369
-dowitcher,cell_area_um2,2.33579e+06
+dowitcher,cell_area_um2,2.42503e+06
 dowitcher,core_area_um2,4.54035e+06
 dowitcher,die_area_um2,4.55524e+06
 dowitcher,excepted_endpoints,6453
 dowitcher,exceptions,10
-dowitcher,hold_slack_ns,0.133903
+dowitcher,hold_slack_ns,0.13393
 dowitcher,max_delays_ns,42.1035
 dowitcher,period_ns,6.1035
-dowitcher,power_mw,154.265
-dowitcher,setup_slack_ns,0.349516
+dowitcher,power_mw,157.096
+dowitcher,setup_slack_ns,0.371834
 dowitcher,synth_cells,111616
 dowitcher,timed_endpoints,109292
-dowitcher,wire_length_um,7.40369e+06
+dowitcher,wire_length_um,7.47026e+06
