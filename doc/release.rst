@@ -1,6 +1,130 @@
 Dowitcher-CE releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 is the fourth hand-off of Dowitcher-CE. It keeps release 1.2's
+RTL (frozen at commit ``d815cf1``), testbench, outline, floorplan, pins,
+power grid, edge and clock distribution, and gives the data paths a
+transition limit that they meet on the kit's maximum extraction rules as well
+as on the sign-off's parasitics (specification, data path electrical rules).
+Placement, the clock tree, global routing and the first timing ECO rebuild
+release 1.2's databases byte for byte; everything that 1.3 adds works on the
+routed block. Release 1.2 stays buildable from commit ``29b7ab9``.
+
+What changed:
+
+- A data transition limit of 0.6 ns, derived in the specification from the
+  period, the slow cells' delay tables and the registers' setup against their
+  input edge, in ``constraints/transition.sdc``. The constraints of ``func``
+  and ``shift`` read it, so the sign-off's electrical check and the views
+  hold it at every corner and mode. The layout's own constraints leave it
+  out until the slew ECO, because every placement that held it ahead of the
+  tree broke a clock limit on the maximum rules (runs r79 to r81).
+- A slew ECO on the routed block, in three rounds with a second timing ECO
+  between the second and third. Each round times the slow corner on the
+  maximum rules' extraction of its routed wires, sizes the trees behind tie
+  cells for their load, repairs every pin over its limit with 5% in hand and
+  the hold that this takes, and routes the changed nets again, with the
+  cells on clock nets held in place. The second timing ECO wins back the
+  sign-off's setup that the rounds' buffers cost on the reset tree.
+- ``make check-slack-rules`` replaces ``make slack-sensitivity``: at slow on
+  the maximum rules it fails on negative setup and on any pin over its
+  limit, at fast on the least rules on hold under +0.05 ns. It runs in CI and
+  in ``make signoff``. Release 1.2's layout fails it in both modes on setup
+  and on 34,124 pins over the limit (runs/r68_data_paths.rst).
+- signoff/pending lists setup at slow on the maximum rules in ``func`` and
+  ``shift``, which the frozen RTL cannot meet there.
+- The README is short again, with this note holding the history, and the
+  equivalence proof's log excerpt of run r39 stands in tools/logs.
+
+What was run
+~~~~~~~~~~~~
+
+The trials are in runs/r68_data_paths.rst (runs r68 to r83). ``.ci/run``
+passed from a clean checkout of ``efbfd74`` in 22 min 28 s, alone on the
+machine with ``HOME`` unset (run r84). In that checkout, ``make signoff
+RUN=r85 SIGNOFF_FLAGS=--release`` kept the CI's build, whose databases equal
+run r83's, passed every project check and built the hand-off folder. The
+sign-off passed 29 checks and failed ``record``, which holds each figure to
+runs/signoff.csv within its tolerance: the cell area was 2,425,025 um2
+against 2,335,790 recorded for release 1.2. In the same checkout ``make
+signoff RUN=r86 SIGNOFF_FLAGS=--record`` passed every project check again and
+gave SIGNOFF PASS, 29 checks passed with the kit's extra DRC rules, in 80 min
+44 s, and wrote the new record. ``signoff run --release`` on that build, against the
+new record (run r87), had not finished when this note was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r59, r64, r65)
+     - release 1.3 (r83 to r86)
+   * - setup slack at slow, hold slack at fast (sign-off)
+     - +0.350 ns, +0.134 ns
+     - +0.372 ns, +0.134 ns
+   * - worst data slew at slow, sign-off's parasitics
+     - 1.555 ns (the flow's reading)
+     - 0.409 ns (limit 0.6 ns)
+   * - pins over 0.6 ns at slow, kit's maximum rules; worst data slew there
+     - 34,124; 3.852 ns
+     - 0; 0.570 ns
+   * - setup at slow on the maximum rules (func, shift), hold at fast on the least
+     - -4.870 ns, -1.096 ns, +0.117 ns
+     - -2.188 ns, -0.327 ns, +0.124 ns (``make check-slack-rules``)
+   * - latest register, skew at slow, sign-off's parasitics
+     - 1.992 ns, 0.276 ns
+     - 1.995 ns, 0.278 ns
+   * - SRAM lead at slow, sign-off's parasitics
+     - 0.685 to 0.732 ns
+     - 0.685 to 0.732 ns
+   * - latest register, skew, SRAM lead, clock slew at slow, maximum rules
+     - 2.564 ns, 0.423 ns, 0.818 to 0.870 ns, 0.239 ns
+     - 2.562 ns, 0.422 ns, 0.816 to 0.866 ns, 0.233 ns
+   * - power on the workload, clock trees, the electrical repairs' buffers
+     - 154.3 mW, 26.9 mW, 0.3 mW
+     - 157.1 mW (1.8% over 1.2), 26.9 mW, 7.1 mW
+   * - static drop, worst rail
+     - 0.059%
+     - 0.051%
+   * - cells placed, cell area, utilization of the core
+     - 130,571, 2,335,790 um2, 61.9%
+     - 137,751, 2,425,025 um2, 63.9%
+   * - two abutted copies: least setup at slow, least hold at fast
+     - 2.022 ns, 0.490 ns
+     - 1.982 ns, 0.486 ns
+   * - models against the routed block
+     - within 0.29%
+     - within 0.73%
+   * - CI from a clean checkout
+     - 18 min 34 s (r67)
+     - 22 min 28 s (r84)
+
+The buffers of the electrical repairs are those whose names the repair gives
+(``load_slew``, ``wire``, ``fanout``, ``max_length``, ``split``), summed from
+the sign-off's power of each instance; the clock trees' figure is the
+sign-off's ``clock_power_mw``.
+
+What remains open
+~~~~~~~~~~~~~~~~~
+
+- Setup at slow on the kit's maximum rules, -2.188 ns in ``func`` and -0.327
+  ns in ``shift``, in signoff/pending. The kit's rule files carry 2.27 to
+  2.88 times the sign-off's wire capacitance. Repairing setup on them at
+  every step reached -0.739 ns at 68.4% utilization and broke the clock's
+  latency limit there (run r69). Only a pipeline stage in the frozen RTL's
+  engines could close the ``func`` paths.
+- The 700 um wire bound is derived in the specification but not held, and
+  the electrical repair does not run after placement, after the tree or on
+  the global routes, as the release's plan had it. Those repairs moved the
+  clock past a limit on the maximum rules (runs r79 to r81) or the block to
+  64.1 to 66.0% utilization (runs r71 to r78). On the released layout 503
+  routed nets carry more than 700 um of wire, 180 of them behind an
+  ``sg13g2_buf_4`` or weaker cell, each within the transition limit.
+- SIGNOFF PASS with ``--release`` against release 1.3's record is still to
+  be shown (run r87); run r85 failed only on the record of release 1.2.
+
 Release 1.2
 -----------
 

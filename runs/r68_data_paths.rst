@@ -1,4 +1,4 @@
-Runs r68 to r84: data paths on the kit's maximum rules
+Runs r68 to r87: data paths on the kit's maximum rules
 ======================================================
 
 Release 1.2 closed its data paths on the sign-off's parasitics only. Its
@@ -317,6 +317,23 @@ on the machine, passed in 22 min 28 s (1,348 s). A first start stopped when
 the disk filled with the trials' builds, which were then removed. The
 function checks ran on cores 8 to 14 beside the layout checks, which now
 include the slew ECO's stages and ``make check-slack-rules``.
+
+Runs r85 and r86
+----------------
+
+In run r84's checkout, ``make signoff RUN=r85 SIGNOFF_FLAGS=--release`` kept
+the CI's build, passed every project check and built the hand-off folder. The
+sign-off passed 29 checks (setup +0.372 ns, hold +0.134 ns, 157.10 mW, worst
+data slew 0.409 ns at slow) and failed one, because the record still held
+release 1.2's figures::
+
+    FAIL  record       19 of 20 items passed, 0 s
+            fail cell_area_um2: 2.425e+06, recorded as 2.3358e+06 (within 4.67e+04)
+
+``make signoff RUN=r86 SIGNOFF_FLAGS=--record`` in the same checkout then
+gave SIGNOFF PASS, 29 passed, with the kit's extra DRC rules, in 80 min 44 s,
+and wrote runs/signoff.csv. ``signoff run --release`` against the new record
+(run r87) was started on that build after it.
 
 Not run
 -------

@@ -11,47 +11,49 @@ two tracked cells (`CELLS` = 2, run r01) and six SRAMs.
 
 ![Cell density of the routed block](doc/layout.png)
 
-Cell density of run r58's routed block (rebuilt byte for byte by run r59),
-without wires or fill. The engine SRAMs sit at the south-west and north-west
-corners, the four slot buffer SRAMs in the center column, and the east half is
-a keep-out.
+Cell density of the routed block of release 1.3 (run r83, which runs r84 to
+r86 rebuilt byte for byte), without wires or fill. The engine SRAMs sit at
+the south-west and north-west corners, the four slot buffer SRAMs in the
+center column, and the keep-out in the east half. doc/clock.png shows the
+clock wiring on Metal4 and Metal5.
 
 ## Targets and measured results
 
-The figures are those of release 1.2, on the layout of commit 7936b6a, which
+The figures are those of release 1.3, on the layout of commit efbfd74, which
 later commits rebuild byte for byte. A sign-off figure names its check, and a
 figure of the project's own checks names its make target. `make check-clocks`
-works on the sign-off's parasitics, and `make check-clocks-max` at slow on the
-kit's maximum extraction rules. Runs are listed in the table of runs in runs/.
+works on the sign-off's parasitics; `make check-clocks-max` and `make
+check-slack-rules` at slow on the kit's maximum extraction rules, the latter
+also at fast on its least rules.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, clean checkout (make signoff), also on r60's build (r63) | r65, 823ac44; r63, 303e475 |
-| sign-off with the kit's extra DRC rules | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 passed, clean checkout started without HOME (make signoff) | r64, 98313ee |
-| clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.350 ns (sign-off slack) | r59, 7936b6a |
-| setup and hold, func and shift, slow and fast | no negative slack | 39 of 39 items pass, hold +0.134 ns at fast (sign-off slack) | r59, 7936b6a |
-| throughput | at most 110,592 cycles a slot | 95,317 cycles (sign-off bench, bench_slot_cycles) | r59, 7936b6a |
-| clock insertion delay at every flop | at most 2.7 ns (release aim 2.5 ns on the sign-off's parasitics) | 1.992 ns at slow (make check-clocks), 2.564 ns (make check-clocks-max) | r59, 7936b6a |
-| clock skew over registers | at most 0.6 ns (release aims 0.3 ns, and 0.45 ns on the maximum rules) | 0.276 ns at slow, 0.190 typical, 0.147 fast (make check-clocks), 0.423 ns (make check-clocks-max) | r59, 7936b6a |
-| SRAM clock lead, slow | 0.6 to 0.9 ns ahead of the mean register clock, on both extractions | 0.685 to 0.732 ns (make check-clocks), 0.818 to 0.870 ns (make check-clocks-max) | r59, 7936b6a |
-| clock transition at every clock tree pin | at most 0.25 ns at every corner and mode, and at slow on the maximum rules | worst 0.200 ns at slow (make check-clocks), 0.239 ns (make check-clocks-max) | r59, 7936b6a |
-| setup at slow on the maximum rules, hold at fast on the least | reported, no target | -4.870 ns in func, -1.096 ns in shift, hold +0.117 ns (make slack-sensitivity) | r58 layout, 7936b6a |
-| port register skew | near the mean register arrival (sign-off bar 0.5 ns) | 0.140 ns at slow (sign-off clocks) | r59, 7936b6a |
-| outline | fixed at RTL freeze, 4,554,000 to 4,557,000 um2, 3:2 | 2,614.08 x 1,742.58 um, 4,555,244 um2 (sign-off goals) | r59, 7936b6a |
-| geometry inside the outline | every GDS shape and LEF rectangle | 0 of 33 GDS layers and 0 of 373 LEF rectangles outside (make check-outline) | r59, 7936b6a |
-| two copies in a column | no fault across the shared edge | 128 of 128 pin pairs joined, no other join, no VDD to VSS touch, no new DRC marker on a 40 um band (make check-stack) | r59, 7936b6a |
-| utilization | 62% | 61.9%, 2,335,790 um2 of cells and 475,933 um2 of SRAMs in a core of 4,540,355 um2 (sign-off placement) | r59, 7936b6a |
-| standard cells | about 110,000 | 111,616 synthesized (sign-off size) | r59, 7936b6a |
-| router DRC violations, antennas | none | pass (sign-off routing, antenna) | r59, 7936b6a |
-| coverage of lines and branches | 90% | 99.7% of lines, 99.4% of branches (sign-off coverage) | r59, 7936b6a |
-| mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 16 of 20, the 5 survivors explained in the verification plan | r59, 7936b6a |
-| equivalence of the last netlist with the RTL | proved | sign-off equiv and rtl pass, make equiv proves it in two chained steps (scan held off) | r59, 7936b6a |
-| power on the workload | at most 155.4 mW, 3% over release 1.1's 150.9 mW (release aim) | 154.3 mW, 2.2% over, clock trees 26.9 mW against 23.8 mW in 1.1 (sign-off power, clock_power_mw) | r59, 7936b6a |
-| static IR drop | 3% per rail | 0.059% (0.71 mV) on VSS, 0.05% (0.54 mV) on VDD (sign-off ir) | r59, 7936b6a |
-| DRC and LVS of the GDS | no marker | DRC passes with the extra rules (r64) and without (r65), LVS 11 of 11 (r63, r64, r65), SRAMs as the kit's black boxes, density not run | r64, r65 |
-| models (Liberty at three corners, LEF) | port arcs and clock latency within 5% of the routed block | 518 figures a corner, all within 0.29% (make check-views) | r59, 7936b6a |
-| two abutted instances timed from the models | setup and hold at slow and fast | 128 links met, least setup 2.022 ns at slow, least hold 0.490 ns at fast (make check-abutment) | r59, 7936b6a |
-| CI | green, aiming at 30 minutes | `.ci/run` from a clean checkout in 18 min 34 s, alone, function checks beside the layout checks (31 min 20 s in the old order beside another run, r66) | r67, e8b9014 |
+| sign-off | SIGNOFF PASS | `--release`: 29 passed, only `record` failed, on cell area 2,425,025 um2 against the 2,335,790 recorded for release 1.2 (make signoff); `--record`: SIGNOFF PASS, 29 passed with the kit's extra DRC rules (make signoff); `--release` against the new record not yet finished (r87) | r85, r86, efbfd74 |
+| clk_core at slow, 1.08 V, 125 C, func | 163.84 MHz (6.1035 ns), setup uncertainty 180 ps | setup slack +0.372 ns (sign-off slack; release aim +0.30 ns) | r85, efbfd74 |
+| setup and hold in func and shift at slow and fast | no negative slack | 39 of 39 items pass, hold +0.134 ns at fast (sign-off slack) | r85, efbfd74 |
+| throughput | at most 110,592 cycles a slot | 95,317 cycles (sign-off bench, bench_slot_cycles) | r85, efbfd74 |
+| data transition at every data pin | at most 0.6 ns at every corner and mode, and at slow on the kit's maximum rules | sign-off electrical 19 of 19, worst 0.409 ns at slow; 0 pins over on the maximum rules, worst 0.570 ns (make check-slack-rules) | r85, r83, efbfd74 |
+| setup at slow on the maximum rules, hold at fast on the least | release aims: setup at least 0 ns in func and shift, hold at least +0.05 ns | open: -2.188 ns in func, -0.327 ns in shift (signoff/pending); hold +0.124 ns (make check-slack-rules) | r83, efbfd74 |
+| clock insertion delay at every flop | at most 2.7 ns (release aim 2.5 ns on the sign-off's parasitics) | 1.995 ns at slow (make check-clocks), 2.562 ns on the maximum rules (make check-clocks-max) | r85, efbfd74 |
+| clock skew over registers | at most 0.6 ns (release aims 0.3 ns, and 0.45 ns on the maximum rules) | 0.278 ns at slow, 0.187 typical, 0.145 fast (make check-clocks), 0.422 ns on the maximum rules (make check-clocks-max) | r85, efbfd74 |
+| SRAM clock lead, slow | 0.6 to 0.9 ns ahead of the mean register clock, on both extractions | 0.685 to 0.732 ns (make check-clocks), 0.816 to 0.866 ns (make check-clocks-max) | r85, efbfd74 |
+| clock transition at every clock tree pin | at most 0.25 ns at every corner and mode, and at slow on the maximum rules | worst 0.199 ns at slow (make check-clocks), 0.233 ns (make check-clocks-max) | r85, efbfd74 |
+| port register skew | near the mean register arrival (sign-off bar 0.5 ns) | 0.139 ns at slow (sign-off clocks) | r85, efbfd74 |
+| outline | fixed at RTL freeze, 4,554,000 to 4,557,000 um2, 3:2 | 2,614.08 x 1,742.58 um, 4,555,244 um2 (sign-off goals) | r85, efbfd74 |
+| geometry inside the outline | every GDS shape and LEF rectangle | 0 of 33 GDS layers and 0 of 373 LEF rectangles outside (make check-outline) | r85, efbfd74 |
+| two copies in a column | no fault across the shared edge | 128 of 128 pin pairs joined, no other join, no VDD to VSS touch, no new DRC marker on a 40 um band (make check-stack) | r85, efbfd74 |
+| utilization | 62% (floorplan check: within 2 points) | 63.9% of the core at the end (sign-off placement), 60.6% placed (make check-floorplan); 2,425,025 um2 of cells (1.2: 2,335,790) | r85, efbfd74 |
+| standard cells | about 110,000 | 111,616 synthesized (sign-off size), 137,751 placed (1.2: 130,571) | r85, efbfd74 |
+| router DRC violations, antennas | none | pass (sign-off routing, antenna) | r85, efbfd74 |
+| coverage of lines and branches | 90% | 99.7% of lines, 99.4% of branches (sign-off coverage) | r85, efbfd74 |
+| mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 16 of 20, the 5 survivors explained in the verification plan | r85, efbfd74 |
+| equivalence of the last netlist with the RTL | proved | sign-off equiv and rtl pass, make equiv proves it in two chained steps (scan held off) | r85, efbfd74 |
+| power on the workload | release aim: at most 3% over release 1.2's 154.3 mW (158.9 mW) | 157.1 mW, 1.8% over; clock trees 26.9 mW, the electrical repairs' buffers 7.1 mW (sign-off power, clock_power_mw) | r85, efbfd74 |
+| static IR drop | 3% per rail | 0.051% (0.62 mV) worst rail (sign-off ir) | r85, efbfd74 |
+| DRC and LVS of the GDS | no marker | DRC and LVS pass (r85; r86 with the kit's extra rules), SRAMs as the kit's black boxes, density not run | r85, r86 |
+| models (Liberty at three corners, LEF) | port arcs and clock latency within 5% of the routed block | 518 figures a corner, all within 0.73% (make check-views) | r85, efbfd74 |
+| two abutted instances timed from the models | setup and hold at slow and fast; release aim: least hold at fast 0.3 ns | 128 links met, least setup 1.982 ns at slow, least hold 0.486 ns at fast (make check-abutment) | r85, efbfd74 |
+| CI | green, aiming at 30 minutes | `.ci/run` from a clean checkout in 22 min 28 s, alone, function checks beside the layout checks | r84, efbfd74 |
 
 What each release changed, what was run for it and what it left open is in
 Dowitcher-CE releases (doc/release.rst).
@@ -63,17 +65,13 @@ and the tools listed in tools/README.rst. The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the sign-off's function checks (lock, design,
-bench, coverage and mutants), the reference model's self-check, the layout
-flow at full size through detailed routing and its ECO, the early sign-off on
-the placed design, the floorplan and scan check, the equivalence proof, the
-scan shift, four-state and clock checks (on both extractions), the view and
-abutment checks, and the outline and stack checks of the final GDS. The
-floorplan, view, abutment, outline and stack checks also run on a
-deliberately broken input, which must fail. Where the machine has cores past
-the flow's 0 to 7, the function checks and the model's self-check run on them
-beside the layout checks (`CI_SIDE_CORES=` runs them first), and the target
-fails if either side fails.
+which `.ci/run` calls. It runs the sign-off's function checks and the
+reference model's self-check, the layout flow at full size through its ECOs,
+the early sign-off, and the project's own checks of the layout
+(Dowitcher-CE layout checks, doc/checks.rst), most of them also on a
+deliberately broken input, which must fail. Where the
+machine has cores past the flow's 0 to 7, the function checks run on them
+beside the layout checks (`CI_SIDE_CORES=` runs them first).
 
 `make signoff RUN=name` rebuilds the block from a clean checkout, runs the
 project's own checks, builds the hand-off folder (`make handoff`, in
@@ -88,47 +86,63 @@ runs/ holds the table of runs and a record of each run that decided something.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit d815cf1, which gave each cell its own pair of
-output clock gates in the remodulator (run r21). A later RTL change needs a
-reason from a report, a review or a failing test. The testbench of release
-1.0 is locked and unchanged.
+The RTL is frozen at commit d815cf1 (run r21), and the testbench of release
+1.0 is locked and unchanged. A later RTL change needs a reason from a report,
+a review or a failing test.
 
-Closed: release 1.2's clock meets every clock limit of the specification on
-the sign-off's parasitics at every corner and mode and at slow on the kit's
-maximum rules, and reaches the release's aims there (runs r31 to r44 and r49
-to r58). `make check-clocks-max` judges the maximum rules in CI and in `make
-signoff`. The power is within the release's aim, and signoff/pending is
-empty.
+Closed in release 1.3: the data paths switch within the 0.6 ns transition
+limit on the sign-off's parasitics at every corner and mode and at slow on
+the kit's maximum rules, hold at fast on the least rules is +0.124 ns, and
+`make check-slack-rules` judges both in CI and in `make signoff`. The clock
+distribution is release 1.2's, whose placement, tree, routes and first
+timing ECO the flow rebuilds byte for byte, and it meets every clock limit
+on both extractions. The data repairs work on the routed block (a slew ECO
+in three rounds with a second timing ECO), so utilization stays within the
+floorplan's bounds and power within the release's aim. The sign-off's setup
+is +0.372 ns at slow and hold +0.134 ns at fast. `make signoff --release`
+from a clean checkout passed every check but the record (run r85), whose
+figures were those of release 1.2; `make signoff --record` then gave
+SIGNOFF PASS with the kit's extra DRC rules and wrote the new record (run
+r86). `signoff run --release` against the new record (run r87) had not
+finished when this was written, so the release bar on it is still to be
+shown.
 
-Open: no item of the specification or of release 1.2.
+Open, in signoff/pending:
+
+- Setup at slow on the kit's maximum rules: -2.188 ns in func, on the RLS
+  engines' arithmetic (`cycle` to `left`), and -0.327 ns in shift, on the
+  ring crossing into the configuration registers (`make check-slack-rules`,
+  run r83). Those rules carry 2.27 to 2.88 times the sign-off's wire
+  capacitance, more than twice the spread of their own corners, and
+  repairing setup on them at every step reached -0.739 ns at 68.4%
+  utilization and broke the clock's latency limit (run r69). Only a pipeline
+  stage in the frozen RTL could close the func paths. A chip must time the
+  block's setup with the sign-off's extraction or the hand-off models.
 
 Weaknesses that stand:
 
-- The data paths are closed on the sign-off's parasitics only. On the kit's
-  maximum rules at slow, setup is -4.870 ns in func on long wire-dominated
-  paths such as `g_engine[0].u_engine.tap_valid` to `u_detector.tap_data[10]`,
-  0.96 ns worse than before the power sizing, which put 0.47 ns of clock skew
-  between those two taps on those rules. In shift it is -1.096 ns, where the
-  ring crosses into the configuration registers. Hold at fast on the least
-  rules is +0.117 ns (`make slack-sensitivity`). A chip must time the block
-  with the sign-off's extraction or the hand-off models.
-- The sign-off's skew at slow is 0.276 ns, 24 ps inside the aim of 0.3 ns.
-- The engine SRAMs' clock branches are `sg13g2_buf_4` and `sg13g2_buf_8`
-  after the power sizing, so their lead follows their clock pin load more
-  than a larger buffer's would.
-- The sizing judges each step on placement estimates, and the repair on the
-  global routes then sizes up about a hundred cells (107 in r59).
-- The nets in front of the trim cells are named after a database handle, not
-  the leaf's net. The names repeat from run to run.
-- The stack check runs only the kit's main DRC deck over the shared edge
-  (not the extra rules, density or antennas), on a column of copies in one
-  orientation. The engine SRAMs are flush with the west edge, so a west
-  neighbour must keep the kit's spacing to them (integration notes).
-- DRC and LVS treat the SRAMs as the kit's black boxes, and metal density is
-  left to the chip.
+- The engine SRAMs lead by up to 0.866 ns on the maximum rules against the
+  0.9 ns limit, and the latest register is at 2.562 ns against 2.7 ns. Every
+  placement that held the data limit ahead of the tree broke one of these
+  (runs r79 to r81), so the data repairs must stay behind routing.
+- The 700 um wire bound is derived but not held, and no electrical repair
+  runs after placement, after the tree or on the global routes: each moved
+  the clock past a limit on the maximum rules or the block past its area
+  (runs r70 to r81). 503 routed nets carry more than 700 um of wire, 180 of
+  them behind an `sg13g2_buf_4` or weaker, each within the transition limit
+  on the maximum rules (run r83).
+- The timer holds nets behind tie cells constant, so `make
+  check-slack-rules` does not see them. The slew ECO sizes their cells from
+  the slow Liberty by load, and the sign-off's electrical check judges them
+  on its own parasitics.
+- The sign-off's skew at slow is 0.278 ns, 22 ps inside the aim of 0.3 ns.
+- The links between two abutted copies are timed from the views of the
+  sign-off's extraction only, not on the maximum rules.
+- The stack check runs the kit's main DRC deck alone over the shared edge, on
+  copies in one orientation. DRC and LVS treat the SRAMs as the kit's black
+  boxes, and metal density is left to the chip.
 - `make ci` keeps under 30 minutes by running its function checks on cores 8
-  and up. With fewer than 12 cores, or CORES other than 0-7, it runs them
-  first and took 26 to 31 minutes.
+  and up; with fewer than 12 cores it runs them first and takes longer.
 
 The block is one hardened level, so there is no flat timing across a
 hierarchy to run.
