@@ -53,7 +53,7 @@ against 2,335,790 recorded for release 1.2. In the same checkout ``make
 signoff RUN=r86 SIGNOFF_FLAGS=--record`` passed every project check again and
 gave SIGNOFF PASS, 29 checks passed with the kit's extra DRC rules, in 80 min
 44 s, and wrote the new record. ``signoff run --release`` on that build, against the
-new record (run r87), had not finished when this note was written.
+new record, gave SIGNOFF PASS, 30 passed, in 30 min 49 s (run r87).
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +122,9 @@ What remains open
   64.1 to 66.0% utilization (runs r71 to r78). On the released layout 503
   routed nets carry more than 700 um of wire, 180 of them behind an
   ``sg13g2_buf_4`` or weaker cell, each within the transition limit.
-- SIGNOFF PASS with ``--release`` against release 1.3's record is still to
-  be shown (run r87); run r85 failed only on the record of release 1.2.
+- The ``--release`` pass against release 1.3's record (run r87) ran the
+  sign-off alone on run r86's build, not ``make signoff`` from a fresh
+  checkout; run r85 had done that and failed only on release 1.2's record.
 
 Release 1.2
 -----------

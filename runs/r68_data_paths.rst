@@ -333,7 +333,8 @@ release 1.2's figures::
 ``make signoff RUN=r86 SIGNOFF_FLAGS=--record`` in the same checkout then
 gave SIGNOFF PASS, 29 passed, with the kit's extra DRC rules, in 80 min 44 s,
 and wrote runs/signoff.csv. ``signoff run --release`` against the new record
-(run r87) was started on that build after it.
+on that build, with the record committed (``78b1b14``), gave SIGNOFF PASS, 30
+passed, in 30 min 49 s (run r87).
 
 Not run
 -------

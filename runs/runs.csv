@@ -85,3 +85,4 @@ r83,111622,slews,0.305,0.00,0.134,24,0,2425025,2614.08 x 1742.58,flow of efbfd74
 r84,111622,slews,0.305,0.00,0.134,24,0,2425025,2614.08 x 1742.58,.ci/run (make ci) from a clean checkout of efbfd74 with HOME unset alone on the machine: passed in 22 min 28 s; r83's layout byte for byte
 r85,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,make signoff --release in r84's checkout: every project check passed and the hand-off folder was built; sign-off 29 passed and record failed on cell area 2425025 um2 against 2335790 recorded for release 1.2 (SIGNOFF FAIL); power 157.10 mW (clock trees 26.95); 38 min 16 s
 r86,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,make signoff --record in r84's checkout of efbfd74 started with HOME unset: every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules; runs/signoff.csv rewritten for release 1.3; 80 min 44 s
+r87,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,signoff run --release on r86's build at 78b1b14 against the new record: SIGNOFF PASS (30 passed); 30 min 49 s
