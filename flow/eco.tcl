@@ -18,13 +18,27 @@ lassign [flow_report_timing ${stage}_start] setup tns hold
 # The round keeps the placement, reroutes the nets that it touched and checks the router's result again. The second
 # round keeps 0.15 ns more of setup in hand for the slew ECO's last round, which took 0.066 ns off a path that
 # it had left at 0.302 ns (run r82).
+# The first round also moves the crossings' loads off the hold cells of the ring port's registers, and its repair
+# then judges the timing after that move (flow/hold_branches.tcl).
 set setup_margin_here [expr {$stage eq "eco" ? $routed_setup_margin : $routed_setup_margin + 0.15}]
-if {$setup < $setup_margin_here || $hold < $routed_hold_margin} {
+set move_branches [expr {$stage eq "eco"}]
+if {$move_branches || $setup < $setup_margin_here || $hold < $routed_hold_margin} {
     remove_fillers
     global_route -start_incremental
+    set branch_nets {}
+    if {$move_branches} {
+        source [file join [file dirname [info script]] hold_branches.tcl]
+        set branch_nets [hold_branches_move]
+        lassign [flow_report_timing ${stage}_branches] setup tns hold
+    }
     if {$setup < $setup_margin_here} { repair_timing -setup -setup_margin $setup_margin_here }
     if {$hold < $routed_hold_margin} { repair_timing -hold -hold_margin $routed_hold_margin }
     detailed_placement
+    # The nets whose pins the move changed are routed anew
+    foreach name $branch_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     global_route -end_incremental
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
