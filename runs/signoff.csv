@@ -4,7 +4,7 @@ dowitcher,bench_tap_error_cell0_field1,0.0294
 dowitcher,bench_tap_error_cell0_field2,0.0244
 dowitcher,bench_tap_error_cell1_field1,0.0313
 dowitcher,bench_tap_error_cell1_field2,0.0369
-dowitcher,cell_area_um2,2.42503e+06
+dowitcher,cell_area_um2,2.42519e+06
 dowitcher,core_area_um2,4.54035e+06
 dowitcher,die_area_um2,4.55524e+06
 dowitcher,excepted_endpoints,6453
@@ -12,8 +12,8 @@ dowitcher,exceptions,10
 dowitcher,hold_slack_ns,0.13393
 dowitcher,max_delays_ns,42.1035
 dowitcher,period_ns,6.1035
-dowitcher,power_mw,157.096
-dowitcher,setup_slack_ns,0.371834
+dowitcher,power_mw,157.105
+dowitcher,setup_slack_ns,0.370487
 dowitcher,synth_cells,111616
 dowitcher,timed_endpoints,109292
-dowitcher,wire_length_um,7.47026e+06
+dowitcher,wire_length_um,7.47091e+06
