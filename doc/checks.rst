@@ -399,6 +399,12 @@ on its own parasitics; the flow sizes them for the maximum rules.
      - 0 (worst 0.570 ns)
      - +0.124 ns
      - passes, setup open in both modes
+   * - 1.3, crossings' loads ahead of the hold cells (run r89)
+     - -2.185 ns
+     - +0.212 ns
+     - 0 (worst 0.575 ns)
+     - +0.124 ns
+     - passes, setup open in ``func``
 
 The 1.2 layout is the check's broken input: ``make check-slack-rules
 SLACK_RULES_DATABASE=`` its database fails in both modes on setup and on the
@@ -613,9 +619,12 @@ Layout checked
 --------------
 
 Each table names the run of its figures. The layout of release 1.3 is that
-of run r83 (commit ``efbfd74``), which the release runs rebuild. Its final
-netlist's SHA-256 begins ``fcfe48ecbc9e``, the database's ``756219ea96d0``,
-the DEF's ``3333f870082f`` and the scan report's ``43bbb1aad018``. The
+of run r89 (commit ``1d3b311``), which the release runs rebuild. Its final
+netlist's SHA-256 begins ``d7998f1a9bbf``, the database's ``ae9feadbfd19``,
+the DEF's ``8a199e458001`` and the scan report's ``43bbb1aad018``. Release
+1.3 was first signed off on run r83's layout (commit ``efbfd74``: netlist
+``fcfe48ecbc9e``, DEF ``3333f870082f``), before the first timing ECO moved
+the crossings' loads ahead of the ring port's hold cells. The
 outline and stack checks were also run on release 1.0's layout, where both
 fail (runs/r25_stack_edge.rst).
 

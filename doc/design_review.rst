@@ -377,13 +377,13 @@ did not bear out are given with the figure that decided them.
    * - D5
      - The slot buffer SRAMs' clock lead fell to 0.600 to 0.604 ns at the tree (1.2: 0.647 to 0.696 ns), and the worst sign-off path, ``u_slot_buffer.u_sram_3`` to ``rdata[26]``, loses setup one for one with it.
      - serious
-     - The lead falls because the tap balance puts more delay cells in front of the center taps once placement moves, and other placements broke the lead or latency limit on the maximum rules (runs r79 to r81). Placement, the tree and the first timing ECO are now release 1.2's byte for byte, and the data repairs wait for the routed wires, with the cells on clock nets held in place.
+     - The lead falls because the tap balance puts more delay cells in front of the center taps once placement moves, and other placements broke the lead or latency limit on the maximum rules (runs r79 to r81). Placement and the tree are now release 1.2's byte for byte, the first timing ECO differs from 1.2's only by the move of D13, and the data repairs wait for the routed wires, with the cells on clock nets held in place.
      - ``make check-clocks`` and ``make check-clocks-max``, runs r83 and r84
    * - D6
      - Setup at slow on the maximum rules cannot reach 0 ns with the frozen RTL.
      - serious
-     - Listed in signoff/pending under ``slack_rules_setup_func`` and ``slack_rules_setup_shift`` with the best figures and their cause; the check prints them as open.
-     - ``make check-slack-rules``, runs r69 to r83
+     - Listed in signoff/pending under ``slack_rules_setup_func`` with its best figure and cause; the check prints it as open. The ``shift`` miss had another cause (D13) and is met.
+     - ``make check-slack-rules``, runs r69 to r83 and r89
    * - D7
      - "Bounded at one core period" reads as 40 ns in ``shift``, while the constraints bound the crossing to 6.1035 ns in both modes, so the ring crossing misses in ``func`` too, hidden behind the worst path.
      - minor
@@ -414,3 +414,8 @@ did not bear out are given with the figure that decided them.
      - minor
      - The specification says so; the tighter limit stands at the SRAM pins.
      - specification
+   * - D13
+     - (From the worst paths of run r83, after the review.) The hold repair after the tree put four delay cells, 2.7 ns at slow on the maximum rules, behind ``u_ring_port.ring_data[6]``, for the scan input of chain 15 and the register's own D pin, and the crossing into ``u_config_registers.staged_*`` hung behind them: it missed its 6.1035 ns bound by 0.327 ns in ``shift`` (and in ``func``, behind the worst path), though the crossing has no hold check.
+     - serious
+     - The first timing ECO moves each load on a chain of hold cells that reaches a register of another clock ahead of the chain, and copies the chain's cells in front of the pins of the register's own clock that the load also reaches (specification, data path electrical rules). The crossing then has +0.212 ns in both modes.
+     - ``make check-slack-rules``, run r89 and the release runs

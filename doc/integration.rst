@@ -86,7 +86,7 @@ On the testbench's sustained workload at 6.1035 ns, at the typical corner,
 the block draws 157.1 mW, of which the clock trees take 26.9 mW and the SRAMs
 13.2 mW. Fed over its TopMetal1 straps with ideal supplies, its static drop
 is at most 0.051% (0.62 mV) of the supply on either rail (the sign-off's
-power and ir checks, run r85). That is about a fiftieth of the 3%
+power and ir checks, run r90). That is about a fiftieth of the 3%
 per rail that the chip shares out between its levels, so the chip's own
 grid, from the pads to the straps, may take the rest.
 
@@ -107,9 +107,9 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 1.982 ns of setup at slow
+and the specification's uncertainty, leave at least 1.980 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.486 ns of hold at fast (the record data and the scan chains), run r85. A
+0.486 ns of hold at fast (the record data and the scan chains), run r90. A
 copy's clock pin may therefore arrive up to 0.48 ns before or after its
 neighbour's: lateness eats the hold margin of the links into the later copy
 and the setup margin of the links out of it, and 0.486 ns is the smaller of
@@ -120,21 +120,21 @@ The block's clock tree is an H-tree to 16 taps, with the SRAM clock pins
 0.6 to 0.9 ns ahead of the registers (specification, clock distribution). It
 meets the specification's clock limits both on the sign-off's parasitics and
 at slow on the kit's maximum extraction rules, so a chip that times the block
-with those rules sees the latest register at 2.562 ns and 0.422 ns of skew
-(``make check-clocks-max``, run r83). From release 1.3 its data paths also
+with those rules sees the latest register at 2.563 ns and 0.424 ns of skew
+(``make check-clocks-max``, run r90). From release 1.3 its data paths also
 switch within the 0.6 ns transition limit on those rules, and hold at fast on
-the kit's least rules is +0.124 ns. Setup at slow on the maximum rules,
-however, is -2.188 ns in ``func`` and -0.327 ns in ``shift``
-(``make check-slack-rules``, run r83), so time the block's setup with the
-sign-off's extraction or its models.
+the kit's least rules is +0.124 ns. Setup at slow on the maximum rules is
+met in ``shift`` (+0.212 ns) but not in ``func``, where the RLS engines'
+arithmetic reads -2.185 ns (``make check-slack-rules``, run r89), so time the
+block's setup with the sign-off's extraction or its models.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
 that of the SRAM clock pins, which lead the registers on purpose, and the
-largest that of the latest register. The views of run r85 match the routed
+largest that of the latest register. The views of run r90 match the routed
 block within 0.73% (``make check-views``). The clock check, which reads the
 same parasitics and adds the 5% late derate and the constraints' input
-driver at the clock port, puts the latest register at 1.995 ns at slow,
+driver at the clock port, puts the latest register at 1.994 ns at slow,
 0.190 ns after the model.
 
 .. list-table:: Clock latency of the models, in ns
@@ -144,8 +144,8 @@ driver at the clock port, puts the latest register at 1.995 ns at slow,
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 0.934 to 1.805
-     - 1.041 to 1.106
+     - 0.934 to 1.804
+     - 1.041 to 1.105
    * - typical
      - 0.666 to 1.214
      - 0.686 to 0.729

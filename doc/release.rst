@@ -9,9 +9,12 @@ RTL (frozen at commit ``d815cf1``), testbench, outline, floorplan, pins,
 power grid, edge and clock distribution, and gives the data paths a
 transition limit that they meet on the kit's maximum extraction rules as well
 as on the sign-off's parasitics (specification, data path electrical rules).
-Placement, the clock tree, global routing and the first timing ECO rebuild
-release 1.2's databases byte for byte; everything that 1.3 adds works on the
-routed block. Release 1.2 stays buildable from commit ``29b7ab9``.
+Placement, the clock tree and global routing rebuild release 1.2's
+databases byte for byte; everything that 1.3 adds works on the routed block.
+Release 1.3 was first signed off at commit ``efbfd74`` (runs r84 to r88) and
+then again at commit ``fe3b2ab`` (runs r90 to r92), whose first timing ECO
+also takes the hold delay off the ring crossing. Release 1.2 stays buildable
+from commit ``29b7ab9``.
 
 What changed:
 
@@ -34,72 +37,107 @@ What changed:
   limit, at fast on the least rules on hold under +0.05 ns. It runs in CI and
   in ``make signoff``. Release 1.2's layout fails it in both modes on setup
   and on 34,124 pins over the limit (runs/r68_data_paths.rst).
-- signoff/pending lists setup at slow on the maximum rules in ``func`` and
-  ``shift``, which the frozen RTL cannot meet there.
+- The first timing ECO moves each load on a chain of hold cells behind a
+  register that reaches a register of another clock ahead of the chain, and
+  copies the chain's cells in front of the pins of the register's own clock
+  that the load also reaches (``flow/hold_branches.tcl``). The hold repair
+  after the tree had hung the ring port's crossing into the core clock's
+  staging registers behind 2.7 ns of delay cells meant for chain 15's scan
+  inputs, and the crossing missed its 6.1035 ns bound by 0.327 ns at slow on
+  the maximum rules (runs/r88_crossing_hold.rst). It now has +0.212 ns there.
+- signoff/pending lists setup at slow on the maximum rules in ``func``,
+  which the frozen RTL cannot meet there. Its ``shift`` row of the first
+  sign-off went with the ECO above.
 - The README is short again, with this note holding the history, and the
   equivalence proof's log excerpt of run r39 stands in tools/logs.
 
 What was run
 ~~~~~~~~~~~~
 
-The trials are in runs/r68_data_paths.rst (runs r68 to r83). ``.ci/run``
-passed from a clean checkout of ``efbfd74`` in 22 min 28 s, alone on the
-machine with ``HOME`` unset (run r84). In that checkout, ``make signoff
-RUN=r85 SIGNOFF_FLAGS=--release`` kept the CI's build, whose databases equal
-run r83's, passed every project check and built the hand-off folder. The
-sign-off passed 29 checks and failed ``record``, which holds each figure to
-runs/signoff.csv within its tolerance: the cell area was 2,425,025 um2
-against 2,335,790 recorded for release 1.2. In the same checkout ``make
-signoff RUN=r86 SIGNOFF_FLAGS=--record`` passed every project check again and
-gave SIGNOFF PASS, 29 checks passed with the kit's extra DRC rules, in 80 min
-44 s, and wrote the new record. ``signoff run --release`` on that build, against the
-new record, gave SIGNOFF PASS, 30 passed, in 30 min 49 s (run r87).
+The trials are in runs/r68_data_paths.rst (runs r68 to r83) and the crossing's
+ECO in runs/r88_crossing_hold.rst (runs r88 to r92).
+
+First sign-off, on run r83's layout (commit ``efbfd74``): ``.ci/run`` passed
+from a clean checkout in 22 min 28 s, alone on the machine with ``HOME``
+unset (run r84). In that checkout, ``make signoff RUN=r85
+SIGNOFF_FLAGS=--release`` passed every project check and built the hand-off
+folder; the sign-off passed 29 checks and failed ``record``, whose cell area
+was still release 1.2's (2,335,790 um2 against 2,425,025). ``make signoff
+RUN=r86 SIGNOFF_FLAGS=--record`` then gave SIGNOFF PASS, 29 passed with the
+kit's extra DRC rules, in 80 min 44 s, and wrote the new record.
+``signoff run --release`` on that build gave SIGNOFF PASS, 30 passed (run
+r87), and ``make signoff RUN=r88 SIGNOFF_FLAGS=--release`` from a fresh clean
+checkout of ``5b1d954`` rebuilt the same layout and gave SIGNOFF PASS, 30
+passed, in 51 minutes.
+
+Second sign-off, on run r89's layout (commit ``1d3b311``): ``make signoff
+RUN=r90 SIGNOFF_FLAGS=--record`` from a clean checkout, started with
+``HOME`` unset, rebuilt run r89's layout byte for byte, passed every project
+check and gave SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 86
+minutes, and wrote the record (commit ``fe3b2ab``). From a fresh clean
+checkout of ``fe3b2ab``, ``.ci/run`` passed in 17 min 50 s (run r91), and ``make
+signoff RUN=r92 SIGNOFF_FLAGS=--release`` in that checkout gave SIGNOFF PASS,
+30 passed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 (r59, r64, r65)
-     - release 1.3 (r83 to r86)
+     - release 1.3, first (r83 to r88)
+     - release 1.3 (r89 to r92)
    * - setup slack at slow, hold slack at fast (sign-off)
      - +0.350 ns, +0.134 ns
      - +0.372 ns, +0.134 ns
+     - +0.370 ns, +0.134 ns
    * - worst data slew at slow, sign-off's parasitics
      - 1.555 ns (the flow's reading)
      - 0.409 ns (limit 0.6 ns)
+     - 0.409 ns
    * - pins over 0.6 ns at slow, kit's maximum rules; worst data slew there
      - 34,124; 3.852 ns
      - 0; 0.570 ns
+     - 0; 0.575 ns
    * - setup at slow on the maximum rules (func, shift), hold at fast on the least
      - -4.870 ns, -1.096 ns, +0.117 ns
-     - -2.188 ns, -0.327 ns, +0.124 ns (``make check-slack-rules``)
+     - -2.188 ns, -0.327 ns, +0.124 ns
+     - -2.185 ns, +0.212 ns, +0.124 ns (``make check-slack-rules``)
    * - latest register, skew at slow, sign-off's parasitics
      - 1.992 ns, 0.276 ns
      - 1.995 ns, 0.278 ns
+     - 1.994 ns, 0.277 ns
    * - SRAM lead at slow, sign-off's parasitics
+     - 0.685 to 0.732 ns
      - 0.685 to 0.732 ns
      - 0.685 to 0.732 ns
    * - latest register, skew, SRAM lead, clock slew at slow, maximum rules
      - 2.564 ns, 0.423 ns, 0.818 to 0.870 ns, 0.239 ns
      - 2.562 ns, 0.422 ns, 0.816 to 0.866 ns, 0.233 ns
+     - 2.563 ns, 0.424 ns, 0.816 to 0.866 ns, 0.233 ns
    * - power on the workload, clock trees, the electrical repairs' buffers
      - 154.3 mW, 26.9 mW, 0.3 mW
+     - 157.1 mW (1.8% over 1.2), 26.9 mW, 7.1 mW
      - 157.1 mW (1.8% over 1.2), 26.9 mW, 7.1 mW
    * - static drop, worst rail
      - 0.059%
      - 0.051%
+     - 0.051%
    * - cells placed, cell area, utilization of the core
      - 130,571, 2,335,790 um2, 61.9%
      - 137,751, 2,425,025 um2, 63.9%
+     - 137,749, 2,425,190 um2, 63.9%
    * - two abutted copies: least setup at slow, least hold at fast
      - 2.022 ns, 0.490 ns
      - 1.982 ns, 0.486 ns
+     - 1.980 ns, 0.486 ns
    * - models against the routed block
      - within 0.29%
+     - within 0.73%
      - within 0.73%
    * - CI from a clean checkout
      - 18 min 34 s (r67)
      - 22 min 28 s (r84)
+     - 17 min 50 s (r91)
 
 The buffers of the electrical repairs are those whose names the repair gives
 (``load_slew``, ``wire``, ``fanout``, ``max_length``, ``split``), summed from
@@ -109,22 +147,24 @@ sign-off's ``clock_power_mw``.
 What remains open
 ~~~~~~~~~~~~~~~~~
 
-- Setup at slow on the kit's maximum rules, -2.188 ns in ``func`` and -0.327
-  ns in ``shift``, in signoff/pending. The kit's rule files carry 2.27 to
-  2.88 times the sign-off's wire capacitance. Repairing setup on them at
-  every step reached -0.739 ns at 68.4% utilization and broke the clock's
-  latency limit there (run r69). Only a pipeline stage in the frozen RTL's
-  engines could close the ``func`` paths.
+- Setup at slow on the kit's maximum rules in ``func``, -2.185 ns, in
+  signoff/pending. The kit's rule files carry 2.27 to 2.88 times the
+  sign-off's wire capacitance. Repairing setup on them at every step reached
+  -0.739 ns at 68.4% utilization and broke the clock's latency limit there
+  (run r69). Only a pipeline stage in the frozen RTL's engines could close
+  these paths.
 - The 700 um wire bound is derived in the specification but not held, and
   the electrical repair does not run after placement, after the tree or on
   the global routes, as the release's plan had it. Those repairs moved the
   clock past a limit on the maximum rules (runs r79 to r81) or the block to
-  64.1 to 66.0% utilization (runs r71 to r78). On the released layout 503
-  routed nets carry more than 700 um of wire, 180 of them behind an
-  ``sg13g2_buf_4`` or weaker cell, each within the transition limit.
-- The ``--release`` pass against release 1.3's record (run r87) ran the
-  sign-off alone on run r86's build, not ``make signoff`` from a fresh
-  checkout; run r85 had done that and failed only on release 1.2's record.
+  64.1 to 66.0% utilization (runs r71 to r78). On run r89's layout 504
+  routed nets carry more than 700 um of wire, 182 of them behind an
+  ``sg13g2_buf_4`` or weaker cell, each within the transition limit (run
+  r83: 503 and 180).
+- The crossing's ECO moves loads only on chains of hold cells that start at
+  a register. One chain behind a gate (``_101666_``) also feeds registers of
+  both clocks and keeps its delay; its crossing is within the +0.212 ns that
+  the maximum rules leave.
 
 Release 1.2
 -----------

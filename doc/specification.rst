@@ -781,9 +781,10 @@ Longest wire of one driver
     placement's repair, because on this floorplan every change of placement
     ahead of the tree moved a clock limit on the maximum rules (below), and
     the repair after routing cuts nets for their slew, not for their length.
-    On run r83's routed wires 503 nets carry more than 700 um of wire, 177
+    On run r89's routed wires 504 nets carry more than 700 um of wire, 179
     of them behind an ``sg13g2_buf_4`` or ``sg13g2_inv_4`` and 3 behind
-    weaker cells, each within the transition limit on the maximum rules.
+    weaker cells, each within the transition limit on the maximum rules
+    (run r83: 503, 177 and 3).
 
 Repairs on the maximum rules
     Release 1.2's clock tree meets its limits on the maximum rules with little
@@ -799,7 +800,8 @@ Repairs on the maximum rules
 
     Placement, the tree, global routing and the timing ECO therefore run as
     in release 1.2, with setup and hold repaired on the fitted values and,
-    after routing, on the extraction that the sign-off's follows. The limit
+    after routing, on the extraction that the sign-off's follows; the timing
+    ECO also takes the hold delay off the crossings (below). The limit
     is then met by a slew ECO in three rounds, each in a session of its own.
     A round extracts the routed wires with the maximum rules and times the
     slow corner on them, and the fast corner on the sign-off-like
@@ -852,18 +854,40 @@ would need to keep within the bound.
      - in the 130 um channels on each side of the stack, 1,743 um from the chip port in the south to the record merge in the north
      - at least two on each bit
 
+Hold delay and the crossings
+    The ring port's registers are shifted by scan chain 15 on ``clk_ring``,
+    whose hold uncertainty of 1.0 ns asks for about 1 ns of delay on each of
+    their scan inputs. The hold repair after the tree puts that delay, three
+    to five delay cells, behind the register's output, and
+    every load that shares the output net hangs behind it. Where such a load
+    also feeds the crossing into ``clk_core``'s staging registers, which has
+    no hold check and is bounded at 6.1035 ns, the delay only takes from the
+    bound: about 2.7 ns at slow on the maximum rules behind
+    ``u_ring_port.ring_data[6]``, whose crossing missed the bound by 0.327 ns
+    there (run r83). The first timing ECO therefore moves each load on a
+    chain of hold cells that reaches a register of another clock ahead of the
+    chain, onto the register's own net, and puts a copy of the chain's cells
+    in front of each register of the register's own clock that the load also
+    reaches, so that its hold path keeps its delay. A load that also reaches
+    a port keeps its place. On the released layout this moved two loads,
+    behind ``ring_data[6]`` and ``ring_data[2]``, and copied four cells in
+    front of each of their own D pins (run r89).
+
 Cost
-    On the layout of run r83 the block has 137,751 cells against 130,571 in
-    release 1.2 (+5.5%) and 2,425,025 against 2,335,790 um2 of cell area
-    (+3.8%), counted without fill. Utilization of the core is 63.8% against
-    61.9%, inside the floorplan's 62% within 2 points; placement itself is
-    release 1.2's, at 60.6%. Repeaters spend several times the energy of the
-    input pin that they drive on every edge; the sign-off's power on the
-    workload is given in the release note.
+    On the layout of run r89 the block has 137,749 cells against 130,571 in
+    release 1.2 (+5.5%) and 2,425,190 against 2,335,790 um2 of cell area
+    (+3.8%), counted without fill (the sign-off's figures, run r90).
+    Utilization of the core is 63.8% against 61.9%, inside the floorplan's
+    62% within 2 points; placement itself is release 1.2's, at 60.6%.
+    Repeaters spend several times the energy of the input pin that they
+    drive on every edge; the sign-off's power on the workload is given in
+    the release note.
 
 Setup on the maximum rules
-    Setup at slow on the maximum rules is not met with the frozen RTL: -2.188
-    ns in ``func`` and -0.327 ns in ``shift`` (run r83). On the 1.2 layout
+    Setup at slow on the maximum rules is met in ``shift``, +0.212 ns, and
+    not in ``func`` with the frozen RTL, -2.185 ns (run r89; -0.327 ns in
+    ``shift`` and -2.188 ns in ``func`` before the hold delay came off the
+    crossings, run r83). On the 1.2 layout
     the kit's least, nominal and maximum rules gave 2.27, 2.58 and 2.88 times
     the sign-off's typical wire capacitance, and even the least rules read
     the block's setup at slow as -2.92 ns (run r68). The kit's extraction
@@ -872,10 +896,10 @@ Setup on the maximum rules
     every step (run r69) took placement to 68.4% utilization, put the latest
     register at 2.795 ns against the limit of 2.7 ns, and still left -0.739
     ns. The worst paths are the RLS engines' arithmetic in ``func``
-    (``cycle`` to ``left``) and the ring crossing into the configuration
-    registers, bounded at 6.1035 ns in both modes, which misses in ``func``
-    too behind the worst path. Only an RTL change, a pipeline stage in the
-    engines' products, could close the first.
+    (``cycle`` to ``left``). Only an RTL change, a pipeline stage in the
+    engines' products, could close them. The ring crossing into the
+    configuration registers, bounded at 6.1035 ns in both modes, now has
+    +0.212 ns there, from ``u_ring_port.ring_addr[7]``.
 
 Checks
     ``make check-slack-rules`` times the routed block at slow on the maximum

@@ -86,3 +86,8 @@ r84,111622,slews,0.305,0.00,0.134,24,0,2425025,2614.08 x 1742.58,.ci/run (make c
 r85,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,make signoff --release in r84's checkout: every project check passed and the hand-off folder was built; sign-off 29 passed and record failed on cell area 2425025 um2 against 2335790 recorded for release 1.2 (SIGNOFF FAIL); power 157.10 mW (clock trees 26.95); 38 min 16 s
 r86,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,make signoff --record in r84's checkout of efbfd74 started with HOME unset: every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules; runs/signoff.csv rewritten for release 1.3; 80 min 44 s
 r87,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,signoff run --release on r86's build at 78b1b14 against the new record: SIGNOFF PASS (30 passed); 30 min 49 s
+r88,111616,signoff,0.372,0.00,0.134,n/a,0,2425025,2614.08 x 1742.58,make signoff --release from a fresh clean checkout of 5b1d954 with HOME unset: rebuilt r83's layout (DEF 3333f870); every project check passed; SIGNOFF PASS (30 passed); 51 min
+r89,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,flow of 1d3b311: the first timing ECO moves the crossings' loads ahead of the ring port's hold cells (2 loads; 8 delay cells copied to own-clock D pins); max-rule setup func -2.185 ns / shift +0.212 ns (was -0.327); 0 pins over; clock as before on both extractions
+r90,111616,signoff,0.370,0.00,0.134,n/a,0,2425190,2614.08 x 1742.58,make signoff --record from a clean checkout of 1d3b311 with HOME unset: r89's layout byte for byte (DEF 8a199e45); every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules; runs/signoff.csv rewritten; 86 min
+r91,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a fresh clean checkout of fe3b2ab with HOME unset: passed in 17 min 50 s; r89's layout byte for byte
+r92,111616,signoff,0.370,0.00,0.134,n/a,0,2425190,2614.08 x 1742.58,make signoff --release in r91's checkout of fe3b2ab: every project check passed and the hand-off folder was built; SIGNOFF PASS (30 passed); 35 min
