@@ -91,3 +91,4 @@ r89,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,flow of 1d3b311
 r90,111616,signoff,0.370,0.00,0.134,n/a,0,2425190,2614.08 x 1742.58,make signoff --record from a clean checkout of 1d3b311 with HOME unset: r89's layout byte for byte (DEF 8a199e45); every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules; runs/signoff.csv rewritten; 86 min
 r91,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a fresh clean checkout of fe3b2ab with HOME unset: passed in 17 min 50 s; r89's layout byte for byte
 r92,111616,signoff,0.370,0.00,0.134,n/a,0,2425190,2614.08 x 1742.58,make signoff --release in r91's checkout of fe3b2ab: every project check passed and the hand-off folder was built; SIGNOFF PASS (30 passed); 35 min
+r93,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a fresh clean checkout of e379c1c (the docs of release 1.3) with HOME unset: passed in 18 min 53 s; r89's layout byte for byte
