@@ -1,14 +1,34 @@
 # Dowitcher block build
 
 TOP := dowitcher
+
+# Layout: release 1.3's own flow, or release 1.4's functional ECO on its final database (LAYOUT=eco)
+LAYOUT ?= release
+ifeq ($(LAYOUT),eco)
+BUILD := build/eco
+SIGNOFF_CONFIG := signoff/dowitcher_eco.toml
+SIGNOFF_PARASITICS := build/signoff/eco_parasitics
+CHECK_BUILD := build/checks_eco
+EQUIV_WORK := build/equiv_eco
+CI_FUNCTION_OUT := build/signoff/ci_eco
+RTL_LIST := build/eco/src/rtl/files.f
+RTL_FILES := $(patsubst rtl/%,build/eco/src/rtl/%,$(filter-out +incdir+%,$(shell cat rtl/files.f)))
+RTL_INCLUDES := build/eco/src/model
+else
 BUILD ?= build/flow
+SIGNOFF_CONFIG := signoff/dowitcher.toml
+SIGNOFF_PARASITICS := build/signoff/parasitics
+CHECK_BUILD := build/checks
+EQUIV_WORK := build/equiv
+CI_FUNCTION_OUT := build/signoff/ci
+RTL_LIST := $(wildcard rtl/files.f)
+endif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 # A view of the kit: the flow platform's copy, which the sign-off reads too, else the kit's own
 kit_view = $(firstword $(wildcard $(KIT_PLATFORM)/$(1)/$(2)) $(KIT_REF)/$(if $(filter RM_IHPSG13_%,$(2)),sg13g2_sram,sg13g2_stdcell)/$(1)/$(2))
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 FLOW_SDC := constraints/layout.sdc
-SIGNOFF_CONFIG := signoff/dowitcher.toml
 
 include tools/tools.mk
 
@@ -21,7 +41,6 @@ GDS_COMMAND = klayout -zz -r flow/gds.py -rd def=$(BUILD)/final/$(TOP).def -rd g
     -rd map=$(KIT_PLATFORM)/sg13g2.map
 
 # Sources
-RTL_LIST := $(wildcard rtl/files.f)
 RTL_FILES ?= $(if $(RTL_LIST),$(filter-out +incdir+%,$(shell cat $(RTL_LIST))),$(wildcard rtl/*.sv))
 RTL_INCLUDES ?= $(if $(RTL_LIST),$(patsubst +incdir+%,%,$(filter +incdir+%,$(shell cat $(RTL_LIST)))))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -40,7 +59,6 @@ SLEWS_2_INPUTS = $(BUILD)/slews_1.odb $(BUILD)/slews_1.spef $(BUILD)/slews_1_max
 ECO_2_INPUTS = $(BUILD)/slews_2.odb $(BUILD)/slews_2.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
 SLEWS_INPUTS = $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef $(BUILD)/eco_2_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
 FINAL_INPUTS = $(BUILD)/slews.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
-SIGNOFF_PARASITICS := build/signoff/parasitics
 PARASITICS_INPUTS = $(BUILD)/final/$(TOP).def $(SIGNOFF_CONFIG)
 VIEWS_INPUTS = $(BUILD)/final/$(TOP).odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
     $(FLOW_LIBRARY) flow/views.tcl $(wildcard $(SIGNOFF_PARASITICS)/parasitics/*.spef)
@@ -106,9 +124,11 @@ eco_2: slews_2
 slews: eco_2
 	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=3 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
 
+ifneq ($(LAYOUT),eco)
 final: slews
 	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)
 	$(call run_stage,gds,$(BUILD)/final/$(TOP).def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final/$(TOP).gds)
+endif
 
 parasitics: final
 	$(call run_stage,parasitics,$(PARASITICS_INPUTS),$(PARASITICS_COMMAND),$(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef)
@@ -117,16 +137,20 @@ views: parasitics
 	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
 
 # What CI runs: the full flow through detailed routing and its timing and slew ECOs, then the checks of its reports
+ifneq ($(LAYOUT),eco)
 ci-flow: slews
 	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP) slews
+endif
 
 # Constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 # Floorplan and scan targets on the placed design
+ifneq ($(LAYOUT),eco)
 check-floorplan: place
 	$(PNR_COMMAND) scripts/check_floorplan.tcl
+endif
 
 # The same check on a copy of the placed DEF with engine 0's memory turned and one north pin moved, which must
 # fail on exactly those two points
@@ -159,14 +183,17 @@ include handoff.mk
 # Two copies stacked in a column
 include stack.mk
 
+# Release 1.4's functional ECO
+include eco.mk
+
 # Checks of the final layout: scan shift, four states and clocks
 # They read the flow's final netlist, database and scan report as they stand, so run make final first.
-CHECK_BUILD := build/checks
 CHECK_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
-CHECK_SIM_ENV = CHECK_RTL_SIM="$(CHECK_RTL_SIM)" CHECK_GATE_SIM="$(CHECK_GATE_SIM)" CHECK_CELL_MODELS="$(CHECK_CELL_MODELS)"
+CHECK_SIM_ENV = CHECK_RTL_SIM="$(CHECK_RTL_SIM)" CHECK_GATE_SIM="$(CHECK_GATE_SIM)" CHECK_CELL_MODELS="$(CHECK_CELL_MODELS)" \
+    CHECK_RTL_LIST=$(RTL_LIST)
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow typical fast
 

@@ -4,6 +4,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
+# Both sign-off configurations go out with the ECO'd layout
+HANDOFF_CONFIGS = $(sort signoff/dowitcher.toml signoff/dowitcher.limits.toml $(SIGNOFF_CONFIG) $(HANDOFF_LIMITS))
 
 # Sign-off extraction of each corner
 HANDOFF_SPEF_slow := slow_1p08V_125C
@@ -13,7 +15,7 @@ handoff_spef = $(SIGNOFF_PARASITICS)/parasitics/$(HANDOFF_SPEF_$(1)).spef
 
 HANDOFF_INPUTS = $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP)_power.v $(BUILD)/views/$(TOP).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner).spef \
-    $(call handoff_spef,$(corner))) $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(SIGNOFF_CONFIG) $(HANDOFF_LIMITS)
+    $(call handoff_spef,$(corner))) $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(HANDOFF_CONFIGS)
 
 .PHONY: handoff handoff-only
 
@@ -45,7 +47,7 @@ handoff handoff-only:
 
 # Copy layout, views and sign-off configuration
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP)_power.v $(BUILD)/views/$(TOP).lef \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(SIGNOFF_CONFIG) $(HANDOFF_LIMITS) $(HANDOFF_DIR)/
+	    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(HANDOFF_CONFIGS) $(HANDOFF_DIR)/
 	set -e; $(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).spef;)
 
 # Write the constraints and the pin order

@@ -2,7 +2,7 @@
 
 STACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STACK_COMMAND = $(STACK_PYTHON) scripts/check_stack.py
-STACK_BUILD := build/checks/stack
+STACK_BUILD = $(CHECK_BUILD)/stack
 
 .PHONY: check-stack check-stack-bad
 
