@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and worked concrete cases through it. A
 second review of the plan added five cases, and the closure at the freeze
-outline, the clock distribution and the data paths added the tables after it.
+outline, the clock distribution, the data paths and release 1.4's functional
+ECO added the tables after it.
 Each row gives the failing case, its severity, the fix that the specification
 now holds, and the test or run that covers it.
 
@@ -419,3 +420,46 @@ did not bear out are given with the figure that decided them.
      - serious
      - The first timing ECO moves each load on a chain of hold cells that reaches a register of another clock ahead of the chain, and copies the chain's cells in front of the pins of the register's own clock that the load also reaches (specification, data path electrical rules). The crossing then has +0.212 ns in both modes.
      - ``make check-slack-rules``, run r89 and the release runs
+
+Functional ECO of release 1.4
+-----------------------------
+
+The plan of release 1.4's change, with the requirements and release 1.3's
+specification, was given to one reviewer who had no part in it. The reviewer
+worked the cases through release 1.3's RTL and the proposed patch. Severity
+follows this document's scale. The run figures are those of run r94.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The clock rule took the nearest leaf of the core clock with fewer than 8 sinks, which could be the leaf of a gated subtree or a memory branch. On a leaf of the FIFO's gated storage the record merge's exponent register misses its load, and a record carries -16 in place of -12. On engine 0's memory branch a register is clocked up to 0.87 ns early on the maximum rules, past the 0.6 ns skew limit, and has no chained flop to join.
+     - serious
+     - A leaf is taken only among the clock nets of registers that the patched netlist clocks from the same net (the ungated ``clk_core``), only where every sink is a register, and only with fewer than 8 sinks, counted again after each join. The stage's log names the leaf of each new register.
+     - sign-off equivalence of clocks, ``make LAYOUT=eco check-clocks`` and ``check-clocks-max`` (latest register 2.588 ns, skew 0.445 ns, worst clock pin 0.237 ns on the maximum rules)
+   * - E2
+     - Setup was judged on the flow's extraction alone, and the stage has no timing ECO after its slew repair, which in release 1.3 cost the sign-off's setup on the reset tree. The 16 new reset pins load reset nets whose drivers are frozen.
+     - moderate
+     - No timing ECO was added. The sign-off's setup was measured at +0.362 ns on a trial of the same stage, and setup at slow on the maximum rules reads -2.193 ns, 0.008 ns below release 1.3's. The new reset pins join the reset tree's nets that the simulation chose, and the slew rounds may buffer them.
+     - sign-off slack, ``make LAYOUT=eco check-slack-rules``
+   * - E3
+     - A chip that reads bits 47:40 gets 0 from a release 1.3 copy, also as the copy below, and 0 is a legal eP. Where eP is -12 it would scale P and the gain 4,096 times too large.
+     - moderate
+     - No flag bit, because the requirement keeps bits 63:48 at 0. The integration notes tell the chip to know each copy's release and to find a record's copy by its carrier select.
+     - integration notes, records; the testbench's checks of bits 47:40 and 63:48
+   * - E4
+     - The engine's term that kept seed streams off the exponent changed no port, because the record merge reads the exponent only on a tap copy's stream, so its mutant would survive any test.
+     - minor
+     - The term was removed.
+     - sign-off mutants on the patched copy, with release 1.3's five survivors and none in the changed lines
+   * - E5
+     - The record merge's new registers have no reset, so their reset pins need a tie. One tie cell for all eight, spread over several leaves, can pass 0.6 ns at slow, and the timer's repair does not see tie nets.
+     - minor
+     - Each new register without a reset is given a tie cell of its own beside it. The repair then merged six of the eight into neighbouring tie cells.
+     - sign-off electrical check, whose result on the final stage is not yet recorded

@@ -162,7 +162,10 @@ Records
 Each enabled cell gives one record per symbol, 44 a slot, in processing order:
 field 1 symbols 21 down to 0, then field 2 symbols 0 to 21, and within a
 symbol in cell order. A record is nine beats. The record carries the taps
-after the last update of its symbol.
+after the last update of its symbol and, from release 1.4, the exponent eP as
+it stands after the pass of that update (specification, exponent in the
+record header). A field's first symbol and the first slot after a reset
+follow the same rule.
 
 .. list-table:: Record header, beat 0
    :header-rows: 1
@@ -185,7 +188,9 @@ after the last update of its symbol.
      - own records dropped since the previous own record was sent, saturating at 255
    * - 39:32
      - pages dropped since the previous own record was sent, saturating at 255
-   * - 63:40
+   * - 47:40
+     - eP, the shared exponent of the cell's P after the last update of the symbol, two's complement, -128 to 127. Added in release 1.4, and 0 from a release 1.3 copy.
+   * - 63:48
      - 0
 
 Beats 1 to 8: beat b holds tap 2(b-1) in bits 31:0 and tap 2(b-1)+1 in bits

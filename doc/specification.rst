@@ -372,6 +372,63 @@ Each field then runs the steps below.
 
 Field 2 starts from the same seed as field 1.
 
+Exponent in the record header
+-----------------------------
+
+From release 1.4, bits 47:40 of every own record's header carry eP of the
+record's cell, in two's complement (-128 to 127). The value is eP as it
+stands after the pass of the last update of the record's symbol, which is the
+update that also writes the tap copy that the record carries. Bits 23:18 and
+63:48 stay 0, and records of the copy below pass unchanged.
+
+A field's first symbol follows the same rule. eP is EP0 = -9 at every field
+start, and each update adds the ns that the update before it decided (0 for
+the first update of a field, and 0 where eP would leave -128 to 127). The
+record of field 1 symbol 21 or field 2 symbol 0 therefore carries EP0 plus
+the steps added by updates 1 to 7 of its field. The first slot after a reset
+follows the rule too. The register that holds eP has no reset, but every
+record follows the eight updates of its symbol, and each of them loads it.
+
+Each engine loads its register ``exponent`` at cycle 139 of every update with
+memory word 136 plus the pass's ns, and holds it until cycle 139 of the next
+update. The tap copy is written in cycles 191 to 221 of the symbol's last
+update and streamed in the stream window ahead of the next period, or in the
+drain after period 21. No update of that engine runs in between, so
+``exponent`` still holds the record's eP while the copy streams, and the
+exponent and the taps of a record come from the same update.
+
+.. list-table:: Registers of the exponent
+   :header-rows: 1
+   :widths: 22 14 22 14 28
+
+   * - register
+     - unit
+     - clock
+     - reset
+     - loads
+   * - ``exponent[7:0]``
+     - rls_engine
+     - the engine's gated datapath clock
+     - none
+     - eP after the pass, at cycle 139 of every update (release 1.3)
+   * - ``tap_exponent[7:0]``
+     - rls_engine
+     - ``clk_core``, ungated
+     - core reset, to 0
+     - ``exponent`` in every cycle of a stream, 0 otherwise
+   * - ``tap_exponent[7:0]``
+     - record_merge
+     - ``clk_core``, ungated
+     - none
+     - ``bus_exponent``, with the other tap bus registers
+
+A seed stream carries the engine's ``exponent`` too. The record merge reads
+the exponent only on the stream of a tap copy (``bus_record`` = 1), so that
+value never reaches a record. Release 1.4 adds 24 registers, 8 in each engine
+at ``CELLS`` = 2 and 8 in the record merge. No port, ring register, memory
+word or schedule step changes. The workload run gives ``slot_cycles`` =
+95,317 on the patched testbench, as in release 1.3 (run r94).
+
 Pages, configuration, records, ring and resets
 ----------------------------------------------
 
@@ -909,6 +966,94 @@ Checks
     pins. The sign-off holds the limit at every corner and mode on its
     parasitics.
 
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 is made as a functional ECO on release 1.3's final database, so
+that release 1.3's placement and clock tree stand and only the changed nets
+are routed again. Its RTL, model, testbench and design description are release
+1.3's with the patches in ``eco/`` applied, in a copy under
+``build/eco/src``. The sources in ``rtl/``, ``model/`` and ``tb/`` and release
+1.3's flow scripts are not changed, so the flow without ``LAYOUT=eco`` still
+builds release 1.3 byte for byte (final DEF SHA-256 beginning
+``8a199e458001``). The ECO'd layout is held to the same limits as release
+1.3's.
+
+The patched copy is synthesized with the block's own settings.
+``flow/eco_patch.py`` then compares that netlist with release 1.3's routed
+netlist by random simulation of 32,768 patterns, with register outputs,
+inputs and SRAM outputs as named leaves and ``scan_en`` held at 0. Logic that
+a new register reaches is never matched to an old net. The fan-in of each new
+register is copied down to nets that the routed netlist already computes,
+matched on balanced signatures only, because a net that rarely toggles could
+match the wrong net. Where a changed net, evaluated with the new registers at
+0, equals a net of the routed netlist or its inverse, that old net is handed
+to the changed logic. Every register pin of the patched routed netlist is then
+simulated against the patched synthesis, and the script stops on any
+difference.
+
+The ECO stage (``flow/functional_eco.tcl``) works on release 1.3's final
+database in these steps:
+
+1. Create the new nets, the copied gates and the new registers as scan flops.
+2. Hand each old net to the changed logic. Its driver gives way to a buffer of
+   the same drive strength at the driver's place, so the old net keeps its
+   loads and wires.
+3. Sweep the cells that no longer drive anything.
+4. Place each new cell at the middle of the placed cells that it connects to.
+   Each new register joins a clock leaf and is placed beside the leaf's
+   buffer. A leaf is taken only among the clock nets of start registers that
+   the patched netlist clocks from the same net as the new register (the
+   ungated ``clk_core``), only where every sink is a register and there are
+   fewer than 8 sinks, counted again after each join. Of these, the leaf
+   nearest the register's data is taken.
+5. Give each new register without a reset a tie cell of its own beside it.
+6. Insert each new register into the scan chain of the nearest chained flop
+   on its leaf, ahead of that flop.
+7. Legalize the new cells with every start cell locked.
+8. Repair slews on the new nets and repair hold, with the start cells and the
+   untouched nets set dont_touch.
+9. Route the changed nets again, incrementally.
+
+Two slew rounds (``flow/functional_eco_slews.tcl``) follow, each in a session
+of its own. They time the routed wires at slow on the kit's maximum rules and
+repair the pins that the new wires pushed over the limit by coupling, with
+buffers alone and every start cell dont_touch. The second round writes the
+final DEF, netlist and database.
+
+The sign-off configuration of the ECO'd layout holds release 1.3's final
+layout frozen: its ports, pins, pin order, outline, placement and clock tree.
+The exceptions are named there. They are the 15 start cells of the old header
+logic and its buffers, which drive nothing once the changed logic takes their
+loads and are swept, and the 24 new registers on the clock tree's leaves. The
+ECO has three goals of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - figure
+     - bar
+     - reason
+   * - ``cells_added``
+     - at most 320
+     - Synthesis makes 102 cells for the change, 24 registers and 78 gates.
+       The layout adds a driver for each of the 11 old nets that take the
+       change, a tie cell beside each register without a reset, and the
+       buffers that the slew repairs on the kit's maximum rules need for the
+       new nets from the engines to the record merge and for their
+       neighbours' coupling. The bound is a little over three times the
+       synthesis' count.
+   * - ``cells_moved``
+     - 0
+     - No start cell moves, so release 1.3's placement and clock tree stand.
+   * - ``nets_rerouted``
+     - recorded
+     - The count of nets routed again, kept as a record of the change's reach.
+
+Run r94 added 314 cells and routed 478 nets again by the flow's count, with 0
+router violations.
+
 Test
 ----
 
@@ -999,14 +1144,16 @@ stores every tap that appears on the tap bus.
 Tap bus
 ~~~~~~~
 
-Engine c drives ``tap_valid[c]``, ``tap_index[c][3:0]`` and
-``tap_data[c][31:0]`` when it streams. The top combines them into
-``bus_valid``, ``bus_cell[1:0]``, ``bus_index[3:0]`` and ``bus_data[31:0]``;
-only one engine streams at a time. ``slot_sequencer`` gives the meaning with
-``bus_record`` (1 for a tap copy that forms a record, 0 for a seed),
-``bus_field`` and ``bus_symbol[4:0]``, held while the stream lasts, and
-``slot_seq[7:0]`` and ``slot_carrier[1:0]`` for the header. The taps of one
-stream come in index order, 0 to 15.
+Engine c drives ``tap_valid[c]``, ``tap_index[c][3:0]``,
+``tap_data[c][31:0]`` and, from release 1.4, ``tap_exponent[c][7:0]`` when it
+streams. The top combines them into ``bus_valid``, ``bus_cell[1:0]``,
+``bus_index[3:0]``, ``bus_data[31:0]`` and ``bus_exponent[7:0]``, each
+engine's fields masked by its ``tap_valid``; only one engine streams at a
+time. ``slot_sequencer`` gives the meaning with ``bus_record`` (1 for a tap
+copy that forms a record, 0 for a seed), ``bus_field`` and
+``bus_symbol[4:0]``, held while the stream lasts, and ``slot_seq[7:0]`` and
+``slot_carrier[1:0]`` for the header. The taps of one stream come in index
+order, 0 to 15.
 
 Remodulation
 ~~~~~~~~~~~~
@@ -1054,8 +1201,9 @@ enabled engines only. It takes y from ``eng_y``.
 Records
 ~~~~~~~
 
-``record_merge`` builds a record from each stream with ``bus_record`` set,
-counts ``page_dropped``, and drives the record ports. ``m_rec_tready`` reaches
-the load enable of its two-entry output buffer through one gate, and
-``s_rec_tready`` is a register, lowered while fewer than two entries of its
-input buffer are free.
+``record_merge`` registers the tap bus, ``bus_exponent`` included, builds a
+record from each stream with ``bus_record`` set, counts ``page_dropped``, and
+drives the record ports. The header beat takes the registered exponent in
+bits 47:40. ``m_rec_tready`` reaches the load enable of its two-entry output
+buffer through one gate, and ``s_rec_tready`` is a register, lowered while
+fewer than two entries of its input buffer are free.

@@ -269,6 +269,82 @@ hashes equal those of the design in every run. For 92 every run still
 passes, and each record leaves two cycles earlier after its hand-over than on
 the design, with the same beats.
 
+Release 1.4
+-----------
+
+Release 1.4 puts eP in bits 47:40 of every own record's header (specification,
+exponent in the record header). Its RTL, model, testbench and design
+description are release 1.3's with the patches in ``eco/`` applied, in a copy
+under ``build/eco/src``, and ``rtl/``, ``model/`` and ``tb/`` are not
+changed. ``make ci-function-eco`` builds the copy and runs the sign-off's
+source, bench, coverage and mutant checks on it. To run part of it by hand, build the copy
+with ``make LAYOUT=eco eco-source`` and give the sign-off the configuration
+of the ECO'd layout::
+
+    signoff run signoff/dowitcher_eco.toml --only design,bench
+
+The model's ``record_t`` gains ``ep``, eP of the engine after the pass of the
+symbol's last update, and the testbench puts it in bits 47:40 of each
+expected header. Every own record of every run is checked in those bits
+against the model, and in bits 23:18 and 63:48 against 0. A miss prints
+``record ... carries exponent X, expected Y``, and each run prints the range
+of exponents that it checked. The patched design description adds one run,
+and the testbench has a second run that is kept as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - run
+     - checks
+     - outcome (run r94)
+   * - exponent_deep
+     - Cells 0 and 1, all 16 codes 16QAM at gain 255, n = 10, and random chips of amplitude 25. The small taps keep the 16QAM threshold at 0, so every decision has magnitude 3, which gives each engine the most regressor energy and the least forgetting. The run fails unless the model's records reach eP = -17, the lowest that any port stimulus reached, and unless the headers checked cover the same range as the model.
+     - passes
+   * - exponent_limit
+     - The same run, which also asks for eP at -128 or 127.
+     - fails, listed miss
+
+Both runs use ``+seed=17``. The wall time of ``exponent_deep`` was not
+recorded.
+
+No run reaches eP = -128 or 127, so the hold of ns at those limits is never
+seen at the ports. P stays positive definite, so the hold rule keeps its
+diagonal below 2^14 at EP0 and eP never rises above -9, and one field's
+regressor energy bounds its fall. A search of the model over 12,000 stimuli
+of chips, codes, gains, modulation, n and cells, with hill-climbs both ways,
+found nothing beyond -17 to -9 (run r94), and the testbench may only drive
+the block's ports. The run stays in as ``bench_exponent_limit`` in
+``signoff/pending``, and ``make LAYOUT=eco check-exponent-limit`` prints it
+as ``OPEN`` while that row stands and as ``FAIL`` without it.
+
+.. list-table:: Results on the patched copy, run r94
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - result
+   * - sign-off bench
+     - 16 of 16 pass
+   * - ``slot_cycles`` (workload)
+     - 95,317 cycles, as in release 1.3
+   * - eP over the own records of every run
+     - -17 to -9
+   * - sign-off coverage
+     - passes
+   * - sign-off mutants
+     - pass, with release 1.3's five survivors (24, 92, 93, 97 and 109) and none in the changed lines
+   * - release 1.3's testbench on the patched RTL
+     - fails in 10 of 11 runs, on its old check that bits 63:40 are 0 and on nothing else
+   * - patched testbench on the patched RTL with header bit 40 tied to 0
+     - fails in 11 of 12 runs with ``carries exponent -10, expected -9``
+
+The last two rows are the new check's bad inputs. The planned engine had a
+term that kept seed streams off the exponent. The review of the plan found
+that it changed no port, because the record merge reads the exponent only on
+a tap copy's stream, and the term was left out of the design as dead logic
+(design review, functional ECO of release 1.4).
+
 What is not checked
 -------------------
 
@@ -285,3 +361,8 @@ What is not checked
 * The exact cycle on which a register write is performed is not checked. The
   commit run checks that the write takes effect once and within 12 cycles of
   its last ring edge.
+* No run drives eP to -128 or 127 (release 1.4, above). The run that asks
+  for it is the listed miss ``bench_exponent_limit``.
+* No run feeds the south port the records of a release 1.3 copy, which the
+  review of release 1.4's change asked for. Records of the copy below are
+  checked to pass unchanged, as in release 1.3.

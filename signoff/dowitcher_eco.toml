@@ -78,10 +78,11 @@ except = [
 reason = "the gates and buffers listed by name were the old header logic and its buffers, which drive nothing once the changed logic takes their loads and are swept; the 24 tap_exponent registers are the new flops on the clock tree's leaves"
 
 # Cells added: the patched synthesis' own cells for the change are 102 (24 registers and the 78 gates of their cones
-# and of the changed header logic, in flow/eco_patch.py's report). The layout adds a driver for each of the 8 start
+# and of the changed header logic, in flow/eco_patch.py's report). The layout adds a driver for each of the 11 start
 # nets that take the change, a tie cell beside each register without a reset, and the buffers of the slew repairs on
 # the kit's maximum rules, which the new nets' length from the engines to the record merge and the coupling on their
-# neighbours call for (run r94: 205). The bound is a little over three times the synthesis' count.
+# neighbours call for (run r94: 11 drivers, 2 tie cells and 199 buffers). The bound is a little over three times the
+# synthesis' count.
 [[goal]]
 figure = "cells_added"
 max = 320
