@@ -1,6 +1,131 @@
 Dowitcher-CE releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 is the fifth hand-off of Dowitcher-CE. It puts each engine's
+matrix exponent eP in bits 47:40 of every own record's header (interface
+guide, records; specification, exponent in the record header), so that the
+host can see a cell whose inverse-correlation matrix runs towards the edge of
+its exponent range. The change is made as a functional ECO on release 1.3's
+routed block (specification, functional ECO of release 1.4). Release 1.3's
+RTL, model, testbench and flow scripts stay as they are, and make still
+builds its layout byte for byte (final DEF ``8a199e458001``); release 1.4's
+changes are the patches in ``eco/``.
+
+What changed:
+
+- The RTL adds 24 registers: ``tap_exponent[7:0]`` in each engine, which
+  loads the engine's exponent register while the tap copy streams, and
+  ``tap_exponent[7:0]`` in the record merge, which the header beat takes. No
+  port, register of the ring, memory word or schedule step changes, and the
+  throughput stays at 95,317 cycles a slot.
+- The reference model records eP with each record, and the patched bench
+  checks bits 47:40 of every own record of every run against it, and bits
+  23:18 and 63:48 against 0. A new run (``+test=exponent_deep``) takes eP to
+  -17, the lowest that any port stimulus reached.
+- ``make functional-eco`` synthesizes the patched copy with the block's own
+  settings, compares its netlist with release 1.3's routed one by simulation
+  (``flow/eco_patch.py``), and runs the ECO stage and two slew rounds on
+  release 1.3's final database. ``LAYOUT=eco`` points every layout check, the
+  views, the hand-off and the sign-off at the ECO'd layout.
+- ``signoff/dowitcher_eco.toml`` is the ECO's sign-off configuration, with
+  the block's limits under its own name, a ``[frozen]`` table that holds
+  release 1.3's ports, pins, pin order, outline, placement and clock tree,
+  and the ECO's own goals (cells added, cells moved, nets routed again).
+- ``make signoff`` builds and checks both layouts, runs both configurations
+  and builds the hand-off folder from the ECO'd layout, with both
+  configurations in it. ``make ci`` adds the patched bench and the ECO with
+  its router, slack, scan and equivalence checks.
+- The README is short again; the known weaknesses moved to the integration
+  notes.
+
+What was run
+~~~~~~~~~~~~
+
+The ECO's trials are in runs/r94_functional_eco.rst (run r94) and its
+sign-off in runs/r95_release_1_4.rst.
+
+``make signoff RUN=r95 SIGNOFF_FLAGS=--record SIGNOFF_LAYOUTS=eco`` from a
+clean checkout of commit ``1918410``, started with ``HOME`` unset, rebuilt
+release 1.3's layout byte for byte (DEF ``8a199e458001``) and the ECO'd
+layout byte for byte as run r94 made it (DEF ``a2e512273edc``), passed every
+project check on both layouts, built the hand-off folder from the ECO'd one
+and ran the ECO's sign-off configuration with the kit's extra DRC rules in
+103 minutes. The sign-off passed 29 checks and failed ``rtl``, which reports
+5,575 registers as differing from the patched RTL, among them registers that
+the change does not reach. Its own probes and the equivalence proofs find
+only the change (signoff/pending, ``dowitcher_eco:rtl``), so the row is a
+tool fault and ``make LAYOUT=eco equiv`` stands in. Release 1.3's
+configuration was not run again in this release: its layout is the one that
+runs r90 and r92 signed off, byte for byte. ``--release`` was not run on
+release 1.4, because the open ``rtl`` row fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (r89 to r92)
+     - release 1.4 (r94, r95)
+   * - sign-off
+     - SIGNOFF PASS (r90 ``--record``, r92 ``--release``)
+     - 29 passed, ``rtl`` failed as a tool fault (r95 ``--record``)
+   * - setup slack at slow, hold slack at fast (sign-off)
+     - +0.370 ns, +0.134 ns
+     - +0.364 ns, +0.137 ns
+   * - setup at slow on the maximum rules (func, shift), hold at fast on the least
+     - -2.185 ns, +0.212 ns, +0.124 ns
+     - -2.193 ns, +0.212 ns, +0.124 ns
+   * - pins over 0.6 ns at slow on the maximum rules
+     - 0
+     - 0
+   * - latest register, skew at slow, sign-off's parasitics
+     - 1.994 ns, 0.277 ns
+     - 1.995 ns, 0.277 ns
+   * - latest register, skew, SRAM lead, clock slew at slow, maximum rules
+     - 2.563 ns, 0.424 ns, 0.816 to 0.866 ns, 0.233 ns
+     - 2.588 ns, 0.445 ns, 0.815 to 0.867 ns, 0.237 ns
+   * - power on the workload, clock trees
+     - 157.1 mW, 26.9 mW
+     - 157.4 mW (+0.16%), 27.0 mW
+   * - static drop, worst rail
+     - 0.051%
+     - 0.051%
+   * - cells placed, cell area
+     - 137,749, 2,425,190 um2
+     - 138,048, 2,429,810 um2
+   * - ECO: cells added, removed, resized, moved; nets routed again
+     - n/a
+     - 314, 15, 0, 0; 627 (sign-off frozen)
+   * - two abutted copies: least setup at slow, least hold at fast
+     - 1.980 ns, 0.486 ns
+     - 1.980 ns, 0.486 ns
+   * - models against the routed block
+     - within 0.73%
+     - within 0.74%
+   * - throughput (bench_slot_cycles)
+     - 95,317
+     - 95,317
+   * - CI from a clean checkout
+     - 17 min 50 s (r91)
+     - r96 (under way)
+
+Open
+~~~~
+
+- The sign-off's ``rtl`` check on the ECO'd layout (``dowitcher_eco:rtl``,
+  a tool fault, with ``make LAYOUT=eco equiv`` standing in), so release 1.4
+  is not signed off.
+- Setup at slow on the kit's maximum rules in ``func``, -2.193 ns
+  (``slack_rules_setup_func``), as in release 1.3.
+- The bench run that drives eP to a limit of its range
+  (``bench_exponent_limit``): no port stimulus takes eP outside -17 to -9.
+
+The weaknesses of both releases are in the integration notes (known
+weaknesses).
+
+
 Release 1.3
 -----------
 
