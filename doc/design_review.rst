@@ -446,7 +446,7 @@ follows this document's scale. The run figures are those of run r94.
    * - E2
      - Setup was judged on the flow's extraction alone, and the stage has no timing ECO after its slew repair, which in release 1.3 cost the sign-off's setup on the reset tree. The 16 new reset pins load reset nets whose drivers are frozen.
      - moderate
-     - No timing ECO was added. The sign-off's setup was measured at +0.362 ns on a trial of the same stage, and setup at slow on the maximum rules reads -2.193 ns, 0.008 ns below release 1.3's. The new reset pins join the reset tree's nets that the simulation chose, and the slew rounds may buffer them.
+     - No timing ECO was added. The sign-off's setup reads +0.364 ns (run r95), and setup at slow on the maximum rules reads -2.193 ns, 0.008 ns below release 1.3's. The new reset pins join the reset tree's nets that the simulation chose, and the slew rounds may buffer them.
      - sign-off slack, ``make LAYOUT=eco check-slack-rules``
    * - E3
      - A chip that reads bits 47:40 gets 0 from a release 1.3 copy, also as the copy below, and 0 is a legal eP. Where eP is -12 it would scale P and the gain 4,096 times too large.
@@ -462,4 +462,4 @@ follows this document's scale. The run figures are those of run r94.
      - The record merge's new registers have no reset, so their reset pins need a tie. One tie cell for all eight, spread over several leaves, can pass 0.6 ns at slow, and the timer's repair does not see tie nets.
      - minor
      - Each new register without a reset is given a tie cell of its own beside it. The repair then merged six of the eight into neighbouring tie cells.
-     - sign-off electrical check, whose result on the final stage is not yet recorded
+     - sign-off electrical check, 19 of 19 (run r95)

@@ -137,7 +137,7 @@ The clock latency of each model, given as ``min_clock_tree_path`` and
 that of the SRAM clock pins, which lead the registers on purpose, and the
 largest that of the latest register. The views of run r90 match the routed
 block within 0.73% (``make check-views``), and those of release 1.4's layout
-within 0.75% (run r94). The clock check, which reads the same parasitics and
+within 0.74% (run r95). The clock check, which reads the same parasitics and
 adds the 5% late derate and the constraints' input driver at the clock port,
 puts the latest register at 1.994 ns at slow, 0.190 ns after the model.
 
@@ -290,10 +290,9 @@ release of its layout.
   because the requirement keeps bits 63:48 at 0.
 - Release 1.4's ECO stage repairs no setup. The 16 reset pins of the
   engines' new registers join nets of the reset tree behind frozen drivers,
-  and only the slew rounds may buffer them. On the sign-off's parasitics an
-  earlier trial of the same stage gave setup +0.362 ns and hold +0.137 ns
-  (run r94), against +0.370 ns and +0.134 ns on release 1.3's layout (run
-  r90).
+  and only the slew rounds may buffer them. On the sign-off's parasitics the
+  ECO'd layout gives setup +0.364 ns and hold +0.137 ns (run r95), against
+  +0.370 ns and +0.134 ns on release 1.3's layout (run r90).
 - The engine SRAMs lead by up to 0.866 ns on the maximum rules against the
   0.9 ns limit, and the latest register is at 2.563 ns against 2.7 ns (run
   r90). On release 1.4's layout the latest register is at 2.588 ns and the
@@ -320,8 +319,8 @@ release of its layout.
   without a reset a tie cell of its own, but the repair merged six of these
   into neighbouring tie cells (run r94).
 - The skew at slow on the sign-off's parasitics is 0.277 ns, 23 ps inside
-  the aim of 0.3 ns (``make check-clocks``, run r90, and on an earlier trial
-  of the ECO in run r94).
+  the aim of 0.3 ns (``make check-clocks``, run r90, and on the ECO'd layout
+  in run r95).
 - The ECO that moves loads ahead of hold cells handles chains behind a
   register only. One chain behind a gate (``_101666_``) also feeds registers
   of both clocks. Its crossing is within the +0.212 ns that the maximum rules

@@ -41,9 +41,10 @@ reach: engine ``busy``, the slot sequencer's ``bus_record`` and
 ``eng_stream``, the configuration's ``staged_enable``, the detector's tap
 words. In the ECO'd netlist the change touches only the FIFO's write data of
 header bits 47:40 and the 24 new registers (the fan-out of every net that the
-ECO handed over ends at ``u_record_merge.own_storage[*][40..47]``). Three
-probes of the same check, run on the working build with temporary
-configurations that differ from the committed one in one entry each:
+ECO handed over ends at ``u_record_merge.own_storage[*][40..47]``). Four
+probes of the same check ran on the working build, with temporary
+configurations that differ from the committed one in one entry each, or on a
+layout that differs in one naming:
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,13 @@ configurations that differ from the committed one in one entry each:
    * - release 1.4's
      - release 1.4's, the new registers' output nets named as the registers
      - 5,575 registers differ, as in run r95
+   * - release 1.4's, with the 24 new registers listed under ``[[retimed]]``
+     - release 1.4's
+     - passes, 7 of 7 items, 698 of 64,027 compare points resting on 20,000 random cycles
+
+So the false differences come with the pairing of the new registers. Listing
+them under ``[[retimed]]`` is no fix, because nothing retimes them, and the
+committed configuration does not.
 
 The sign-off's own ``equiv`` check proves the ECO'd layout equal to the
 patched synthesis, and ``make LAYOUT=eco equiv`` proves the ECO'd netlist
