@@ -109,7 +109,7 @@ release 1.4, because the open ``rtl`` row fails it.
      - 95,317
    * - CI from a clean checkout
      - 17 min 50 s (r91)
-     - r96 (under way)
+     - 21 min 46 s (r96)
 
 Open
 ~~~~

@@ -114,3 +114,19 @@ Figures
 Not run: release 1.3's configuration, whose layout is the one that runs r90
 and r92 signed off, byte for byte; and ``--release`` on release 1.4, which the
 open rtl row fails.
+
+Run r96: CI
+-----------
+
+``.ci/run`` from a clean checkout of commit ``c211ea4``, started with ``HOME``
+unset, passed in 21 min 46 s. The function checks of both configurations ran
+beside the layout checks on cores 8 to 14 (the patched bench 16 of 16, with
+coverage and mutants), and the ECO's stage and its checks followed release
+1.3's layout checks on cores 0 to 7::
+
+    eco-check: all checks passed or listed
+    equiv: PASS
+    scan shift: PASS, 16 chains traced and shifted intact
+    ci: every check passed
+
+Both layouts came out byte for byte as in run r95.

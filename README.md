@@ -35,7 +35,7 @@ clean checkout). Own checks are make targets with `LAYOUT=eco`.
 | IR drop, DRC, LVS | 3%; no marker | 0.051%; DRC and LVS pass | r95 |
 | models, abutment | within 5%; least hold at fast 0.3 ns | within 0.74%; least hold 0.486 ns | r95 |
 | outline, stack, floorplan, scan, four states | pass | pass | r95 |
-| CI | green, under 30 minutes | run r96 from a clean checkout (under way) | r96 |
+| CI | green, under 30 minutes | `.ci/run` from a clean checkout of c211ea4 in 21 min 46 s, HOME unset | r96 |
 
 Release 1.3's layout still builds byte for byte (DEF 8a199e458001, r95); its
 figures and each release's history are in doc/release.rst.
