@@ -57,9 +57,9 @@ and ran the ECO's sign-off configuration with the kit's extra DRC rules in
 5,575 registers as differing from the patched RTL, among them registers that
 the change does not reach. Its own probes and the equivalence proofs find
 only the change (signoff/pending, ``dowitcher_eco:rtl``), so the row is a
-tool fault and ``make LAYOUT=eco equiv`` stands in. Release 1.3's
-configuration was not run again in this release: its layout is the one that
-runs r90 and r92 signed off, byte for byte. ``--release`` was not run on
+tool fault and ``make LAYOUT=eco equiv`` stands in. In the same
+checkout, ``signoff run signoff/dowitcher.toml --release`` on release 1.3's
+unchanged layout gave SIGNOFF PASS, 30 passed, in 32 minutes (run r97). ``--release`` was not run on
 release 1.4, because the open ``rtl`` row fails it.
 
 .. list-table::
@@ -69,7 +69,7 @@ release 1.4, because the open ``rtl`` row fails it.
      - release 1.3 (r89 to r92)
      - release 1.4 (r94, r95)
    * - sign-off
-     - SIGNOFF PASS (r90 ``--record``, r92 ``--release``)
+     - SIGNOFF PASS (r90 ``--record``, r92 and r97 ``--release``)
      - 29 passed, ``rtl`` failed as a tool fault (r95 ``--record``)
    * - setup slack at slow, hold slack at fast (sign-off)
      - +0.370 ns, +0.134 ns

@@ -111,9 +111,9 @@ Figures
      - 95,317 cycles
      - 95,317 cycles
 
-Not run: release 1.3's configuration, whose layout is the one that runs r90
-and r92 signed off, byte for byte; and ``--release`` on release 1.4, which the
-open rtl row fails.
+Not run: ``--record`` of release 1.3's configuration, whose layout is the one
+that run r90 recorded, byte for byte; and ``--release`` on release 1.4, which
+the open rtl row fails.
 
 Run r96: CI
 -----------
@@ -130,3 +130,14 @@ coverage and mutants), and the ECO's stage and its checks followed release
     ci: every check passed
 
 Both layouts came out byte for byte as in run r95.
+
+Run r97: release 1.3's configuration
+------------------------------------
+
+In run r95's checkout, ``signoff run signoff/dowitcher.toml --release`` on
+release 1.3's unchanged layout (DEF ``8a199e458001``) gave SIGNOFF PASS in 32
+minutes, with the release's record of runs/signoff.csv::
+
+    PASS  rtl          7 of 7 items passed, 1916 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dowitcher: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -37,7 +37,8 @@ clean checkout). Own checks are make targets with `LAYOUT=eco`.
 | outline, stack, floorplan, scan, four states | pass | pass | r95 |
 | CI | green, under 30 minutes | `.ci/run` from a clean checkout of c211ea4 in 21 min 46 s, HOME unset | r96 |
 
-Release 1.3's layout still builds byte for byte (DEF 8a199e458001, r95); its
+Release 1.3's layout still builds byte for byte (DEF 8a199e458001, r95), and
+its configuration gives SIGNOFF PASS with `--release`, 30 passed (r97); its
 figures and each release's history are in doc/release.rst.
 
 ## Building and testing
@@ -62,7 +63,8 @@ hand-off folder from the ECO'd layout and runs both sign-off configurations
 
 Closed: the exponent field, with its RTL, model and bench changes as patches
 in eco/, release 1.3's sources and flow unchanged, and every sign-off check
-of release 1.4 but `rtl` passing from a clean checkout (r95).
+of release 1.4 but `rtl` passing from a clean checkout (r95), and release
+1.3's configuration passing again on its unchanged layout (r97).
 
 Open, in signoff/pending: the sign-off's `rtl` check, which reports 5,575
 unrelated registers as differing while its own probes and the equivalence
