@@ -96,3 +96,4 @@ r94,111861,functional_eco,0.295,0.00,0.137,n/a,0,n/a,2614.08 x 1742.58,release 1
 r95,111855,signoff,0.364,0.00,0.137,n/a,0,2429810,2614.08 x 1742.58,make signoff --record SIGNOFF_LAYOUTS=eco from a clean checkout of 1918410 with HOME unset: both layouts byte for byte as r94 (DEF 8a199e45 and a2e51227); every project check passed on both; sign-off of the ECO 29 passed and rtl failed (a tool fault; signoff/pending); power 157.36 mW; 103 min
 r96,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of c211ea4 with HOME unset: passed in 21 min 46 s with the patched bench beside the layout checks and the ECO's stage and checks after them; both layouts byte for byte as r95
 r97,111616,signoff,0.370,0.00,0.134,n/a,0,2425190,2614.08 x 1742.58,signoff run --release of release 1.3's configuration in r95's checkout of 1918410: release 1.3's unchanged layout (DEF 8a199e45); SIGNOFF PASS (30 passed); 32 min
+r98,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of 51932ce (release 1.4's documents and records) with HOME unset: passed in 23 min 18 s
