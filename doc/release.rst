@@ -62,6 +62,12 @@ checkout, ``signoff run signoff/dowitcher.toml --release`` on release 1.3's
 unchanged layout gave SIGNOFF PASS, 30 passed, in 32 minutes (run r97). ``--release`` was not run on
 release 1.4, because the open ``rtl`` row fails it.
 
+The ``rtl`` check was tried again on the ECO'd layout with the same sign-off
+and reported the same 5,575 registers (run r99). The first CI run of release
+1.4 stopped on a full disk, so ``.ci/run`` now checks for 30 GB free before it
+starts; from a clean checkout of commit ``2f1999e`` it then passed in 22 min
+45 s with both layouts byte for byte as before (run r100, runs/r99_ci_space.rst).
+
 .. list-table::
    :header-rows: 1
 
@@ -109,7 +115,7 @@ release 1.4, because the open ``rtl`` row fails it.
      - 95,317
    * - CI from a clean checkout
      - 17 min 50 s (r91)
-     - 21 min 46 s (r96)
+     - 21 min 46 s (r96), 22 min 45 s (r100)
 
 Open
 ~~~~

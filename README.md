@@ -35,7 +35,7 @@ clean checkout). Own checks are make targets with `LAYOUT=eco`.
 | IR drop, DRC, LVS | 3%; no marker | 0.051%; DRC and LVS pass | r95 |
 | models, abutment | within 5%; least hold at fast 0.3 ns | within 0.74%; least hold 0.486 ns | r95 |
 | outline, stack, floorplan, scan, four states | pass | pass | r95 |
-| CI | green, under 30 minutes | `.ci/run` from a clean checkout of c211ea4 in 21 min 46 s, HOME unset | r96 |
+| CI | green, under 30 minutes | `.ci/run` from a clean checkout of 2f1999e in 22 min 45 s, HOME unset; it stops at once below 30 GB free | r100 |
 
 Release 1.3's layout still builds byte for byte (DEF 8a199e458001, r95), and
 its configuration gives SIGNOFF PASS with `--release`, 30 passed (r97); its
@@ -69,6 +69,6 @@ of release 1.4 but `rtl` passing from a clean checkout (r95), and release
 Open, in signoff/pending: the sign-off's `rtl` check, which reports 5,575
 unrelated registers as differing while its own probes and the equivalence
 proofs find only the intended change (a tool fault; `make LAYOUT=eco equiv`
-stands in); setup at slow on the kit's maximum rules in func; and the bench
+stands in, and tried again in r99 with the same result); setup at slow on the kit's maximum rules in func; and the bench
 run that drives eP to a limit, which no port stimulus reaches. Release 1.4 is
 therefore not signed off. Weaknesses are listed in the integration notes.
