@@ -64,9 +64,10 @@ release 1.4, because the open ``rtl`` row fails it.
 
 The ``rtl`` check was tried again on the ECO'd layout with the same sign-off
 and reported the same 5,575 registers (run r99). The first CI run of release
-1.4 stopped on a full disk, so ``.ci/run`` now checks for 30 GB free before it
+1.4 stopped on a full disk, so ``.ci/run`` now checks for 25 GB free before it
 starts; from a clean checkout of commit ``2f1999e`` it then passed in 22 min
-45 s with both layouts byte for byte as before (run r100, runs/r99_ci_space.rst).
+45 s with both layouts byte for byte as before (run r100), and again from
+``4e29f25`` in 21 min 32 s (run r101, runs/r99_ci_space.rst).
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,7 @@ starts; from a clean checkout of commit ``2f1999e`` it then passed in 22 min
      - 95,317
    * - CI from a clean checkout
      - 17 min 50 s (r91)
-     - 21 min 46 s (r96), 22 min 45 s (r100)
+     - 21 min 46 s (r96), 21 min 32 s (r101)
 
 Open
 ~~~~

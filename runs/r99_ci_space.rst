@@ -1,5 +1,5 @@
-Runs r99 and r100: the rtl check again, and CI with room on the disk
-====================================================================
+Runs r99 to r101: the rtl check again, and CI with room on the disk
+===================================================================
 
 The CI run of release 1.4's first submission stopped after 341 s in release
 1.3's first slew round, with the disk full::
@@ -10,10 +10,13 @@ The CI run of release 1.4's first submission stopped after 341 s in release
 The working builds and old clean checkouts had left 3.8 GB free. A clean
 checkout's build reaches 20 GB by the end of ``make ci`` (run r100), so
 ``.ci/run`` now reads the free space of ``build/`` first and stops, with the
-figure and the reason, below 30 GB. On a 200 MB scratch file system it
+figure and the reason, below 25 GB. On a 200 MB scratch file system it
 printed the message below and exited with 1, having run nothing::
 
-    ci: build/ has 0 GB free and the run needs about 30 GB; nothing was run
+    ci: build/ has 0 GB free and the run needs about 25 GB; nothing was run
+
+Run r100 ran with a bound of 30 GB. Its build's 20 GB showed that 25 GB
+leaves a quarter in hand, and run r101 ran with that bound.
 
 No design file, constraint, flow script or sign-off configuration changed.
 
@@ -46,3 +49,10 @@ Run r100: CI
 Both layouts came out byte for byte as before: release 1.3's final DEF
 ``8a199e458001`` and the ECO'd DEF ``a2e512273edc``. Its build held 20 GB at
 the end.
+
+Run r101: CI with the 25 GB bound
+---------------------------------
+
+``.ci/run`` from a clean checkout of commit ``4e29f25``, started with
+``HOME`` unset, passed in 21 min 32 s, with both layouts byte for byte as in
+run r100 and 20 GB in its build at the end.

@@ -99,3 +99,4 @@ r97,111616,signoff,0.370,0.00,0.134,n/a,0,2425190,2614.08 x 1742.58,signoff run 
 r98,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of 51932ce (release 1.4's documents and records) with HOME unset: passed in 23 min 18 s
 r99,n/a,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --only rtl of the ECO's configuration on the working build's ECO'd layout (DEF a2e51227) to try the tool row again with the same sign-off 1.6d: 5575 of 20809 registers reported as differing as in r95; 467 s
 r100,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of 2f1999e with HOME unset after a CI run had stopped on a full disk: passed in 22 min 45 s; both layouts byte for byte as r95; build 20 GB at the end
+r101,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of 4e29f25 (CI asks for 25 GB free) with HOME unset: passed in 21 min 32 s; both layouts byte for byte as r95; build 20 GB at the end

@@ -35,7 +35,7 @@ clean checkout). Own checks are make targets with `LAYOUT=eco`.
 | IR drop, DRC, LVS | 3%; no marker | 0.051%; DRC and LVS pass | r95 |
 | models, abutment | within 5%; least hold at fast 0.3 ns | within 0.74%; least hold 0.486 ns | r95 |
 | outline, stack, floorplan, scan, four states | pass | pass | r95 |
-| CI | green, under 30 minutes | `.ci/run` from a clean checkout of 2f1999e in 22 min 45 s, HOME unset; it stops at once below 30 GB free | r100 |
+| CI | green, under 30 minutes | `.ci/run` from a clean checkout of 4e29f25 in 21 min 32 s, HOME unset; it stops at once below 25 GB free | r101 |
 
 Release 1.3's layout still builds byte for byte (DEF 8a199e458001, r95), and
 its configuration gives SIGNOFF PASS with `--release`, 30 passed (r97); its
