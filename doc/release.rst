@@ -66,8 +66,8 @@ The ``rtl`` check was tried again on the ECO'd layout with the same sign-off
 and reported the same 5,575 registers (run r99). The first CI run of release
 1.4 stopped on a full disk, so ``.ci/run`` now checks for 25 GB free before it
 starts; from a clean checkout of commit ``2f1999e`` it then passed in 22 min
-45 s with both layouts byte for byte as before (run r100), and again from
-``4e29f25`` in 21 min 32 s (run r101, runs/r99_ci_space.rst).
+45 s with both layouts byte for byte as before (run r100, with a bound of 30
+GB), and again from ``4e29f25`` in 21 min 32 s (run r101, runs/r99_ci_space.rst).
 
 .. list-table::
    :header-rows: 1
