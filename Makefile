@@ -2,19 +2,6 @@
 
 TOP := dowitcher
 
-# Layout: release 1.3's own flow, or release 1.4's functional ECO on its final database (LAYOUT=eco)
-LAYOUT ?= release
-ifeq ($(LAYOUT),eco)
-BUILD := build/eco
-SIGNOFF_CONFIG := signoff/dowitcher_eco.toml
-SIGNOFF_PARASITICS := build/signoff/eco_parasitics
-CHECK_BUILD := build/checks_eco
-EQUIV_WORK := build/equiv_eco
-CI_FUNCTION_OUT := build/signoff/ci_eco
-RTL_LIST := build/eco/src/rtl/files.f
-RTL_FILES := $(patsubst rtl/%,build/eco/src/rtl/%,$(filter-out +incdir+%,$(shell cat rtl/files.f)))
-RTL_INCLUDES := build/eco/src/model
-else
 BUILD ?= build/flow
 SIGNOFF_CONFIG := signoff/dowitcher.toml
 SIGNOFF_PARASITICS := build/signoff/parasitics
@@ -22,7 +9,6 @@ CHECK_BUILD := build/checks
 EQUIV_WORK := build/equiv
 CI_FUNCTION_OUT := build/signoff/ci
 RTL_LIST := $(wildcard rtl/files.f)
-endif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 # A view of the kit: the flow platform's copy, which the sign-off reads too, else the kit's own
@@ -124,11 +110,9 @@ eco_2: slews_2
 slews: eco_2
 	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=3 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
 
-ifneq ($(LAYOUT),eco)
 final: slews
 	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)
 	$(call run_stage,gds,$(BUILD)/final/$(TOP).def flow/gds.py,$(GDS_COMMAND),$(BUILD)/final/$(TOP).gds)
-endif
 
 parasitics: final
 	$(call run_stage,parasitics,$(PARASITICS_INPUTS),$(PARASITICS_COMMAND),$(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef)
@@ -137,20 +121,16 @@ views: parasitics
 	$(call run_stage,views,$(VIEWS_INPUTS),$(VIEWS_COMMAND),$(BUILD)/views/$(TOP).lef)
 
 # What CI runs: the full flow through detailed routing and its timing and slew ECOs, then the checks of its reports
-ifneq ($(LAYOUT),eco)
 ci-flow: slews
 	@tclsh flow/ci_check.tcl $(BUILD) signoff/pending $(TOP) slews
-endif
 
 # Constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
 # Floorplan and scan targets on the placed design
-ifneq ($(LAYOUT),eco)
 check-floorplan: place
 	$(PNR_COMMAND) scripts/check_floorplan.tcl
-endif
 
 # The same check on a copy of the placed DEF with engine 0's memory turned and one north pin moved, which must
 # fail on exactly those two points
@@ -182,9 +162,6 @@ include handoff.mk
 
 # Two copies stacked in a column
 include stack.mk
-
-# Release 1.4's functional ECO
-include eco.mk
 
 # Checks of the final layout: scan shift, four states and clocks
 # They read the flow's final netlist, database and scan report as they stand, so run make final first.

@@ -1,23 +1,27 @@
 # Continuous integration and whole sign-off
 
-.PHONY: ci ci-function ci-function-eco ci-eco ci-model equiv equiv-bad signoff
+.PHONY: ci ci-function ci-model check-exponent-limit equiv equiv-bad signoff
 
 # Function checks of the sign-off: sources, bench, coverage and mutants
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_OUT) -j $(THREADS)
 
-# The same checks on release 1.4's patched copy
-ci-function-eco:
-	$(MAKE) LAYOUT=eco ci-function
-
-# Release 1.4's ECO stage on release 1.3's final layout: its router and slack figures, the equivalence proof of the
-# ECO'd netlist, and the scan shift and the slack on the kit's rules of the ECO'd layout
-ci-eco:
-	$(MAKE) LAYOUT=eco ci-flow equiv check-scan check-slack-rules
-
 # Model self-check against independent arithmetic
 ci-model:
 	$(MAKE) -C tests/model check
+
+# The deepest-exponent run asked to reach a limit of eP, which no port stimulus reaches
+# It is a listed miss (bench_exponent_limit in signoff/pending): a failure under that row is printed as open.
+check-exponent-limit:
+	@status=0; CHECK_RTL_SIM="$(CHECK_RTL_SIM)" scripts/bench_run design.json $(CHECK_BUILD)/exponent_limit \
+	    +test=exponent_limit +seed=17 || status=1; \
+	if [ $$status -ne 0 ]; then \
+	    if grep -q '^bench_exponent_limit ' signoff/pending; then \
+	        echo "OPEN  the exponent limit run fails (listed as bench_exponent_limit in the pending list)"; \
+	    else \
+	        echo "FAIL  the exponent limit run"; exit 1; \
+	    fi; \
+	fi
 
 # The flow's last netlist against the RTL
 equiv: final
@@ -28,10 +32,9 @@ equiv: final
 # machine has cores beyond the flow's (CORES, 0-7 unless given), they run beside the layout checks on
 # CI_SIDE_CORES with CI_SIDE_THREADS, and the target fails if either side fails. CI_SIDE_CORES= runs them first,
 # one after the other. CI_SIDE and CI_LAYOUT name the two sides.
-CI_SIDE := ci-function ci-model ci-function-eco
+CI_SIDE := ci-function ci-model
 CI_LAYOUT := ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
-    check-clocks-max check-slack-rules check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad \
-    ci-eco
+    check-clocks-max check-slack-rules check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
 CI_SIDE_CORES ?= $(shell n=$$(nproc); [ "$(CORES)" = 0-7 ] && [ $$n -ge 12 ] && echo 8-$$((n - 1)))
 CI_SIDE_THREADS ?= $(shell n=$$(nproc); echo $$((n - 8)))
 
@@ -54,29 +57,20 @@ endif
 	@echo "ci: every check passed"
 
 # Every level from a clean checkout to GDS, the project's own checks, the hand-off folder and the whole sign-off
-# Both layouts are built and checked: release 1.3's own, and release 1.4's ECO on it, from which the hand-off folder
-# comes. SIGNOFF_LAYOUTS names the layouts whose sign-off configuration runs (both by default). Name the run
-# (RUN=r25). SIGNOFF_FLAGS passes --release or --record to the sign-off.
+# Name the run (RUN=r25). SIGNOFF_FLAGS passes --release or --record to the sign-off.
 # The layout extractor that the sign-off's LVS starts stops on a segmentation fault at start-up
 # when HOME is unset (runs r59, r60, r60b and r62), so a shell without one gets build/home.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LAYOUTS ?= release eco
 SIGNOFF_CHECKS := equiv check-floorplan check-scan check-four-state check-clocks check-clocks-max check-slack-rules \
     check-views check-abutment check-outline check-stack
 
 signoff:
 	@test -n "$(RUN)" || { echo "signoff: name the run, for example RUN=r25"; exit 1; }
-	$(MAKE) LAYOUT=release final views
-	$(MAKE) LAYOUT=release $(SIGNOFF_CHECKS)
-	$(MAKE) LAYOUT=eco final views
-	$(MAKE) LAYOUT=eco $(SIGNOFF_CHECKS)
-	$(MAKE) LAYOUT=eco handoff RUN=$(RUN)
+	$(MAKE) final views
+	$(MAKE) $(SIGNOFF_CHECKS)
+	$(MAKE) handoff RUN=$(RUN)
 	@mkdir -p build/home
-	@status=0; for layout in $(SIGNOFF_LAYOUTS); do \
-	    config=$$(case $$layout in eco) echo signoff/dowitcher_eco.toml;; *) echo signoff/dowitcher.toml;; esac); \
-	    echo "signoff: $$config"; \
-	    HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $$config $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
-	done; exit $$status
+	HOME="$${HOME:-$(CURDIR)/build/home}" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 # The same proof on a copy of the netlist with one NAND gate turned into a NOR, which must fail
 equiv-bad: final

@@ -1,5 +1,9 @@
 # Release 1.4: the functional ECO on release 1.3's final database
 #
+# Release 1.5 carries this change in its own sources and is laid out afresh, so the Makefile no longer includes this
+# file, and the patches in eco/ no longer apply to rtl/, model/ and tb/. They run at commit ddd2d92, the last of
+# release 1.4, where the Makefile includes this file.
+#
 # Release 1.3's sources and flow stay as they are. The patches in eco/ are applied to a copy under build/eco/src,
 # which is synthesized with the block's own settings; the ECO stage then copies the changed logic into release 1.3's
 # final database. make functional-eco builds it; LAYOUT=eco points every layout check, the views, the hand-off and

@@ -3,9 +3,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
-# Both sign-off configurations go out with the ECO'd layout
-HANDOFF_CONFIGS = $(sort signoff/dowitcher.toml signoff/dowitcher.limits.toml $(SIGNOFF_CONFIG) $(HANDOFF_LIMITS))
+HANDOFF_CONFIGS = $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 # Sign-off extraction of each corner
 HANDOFF_SPEF_slow := slow_1p08V_125C

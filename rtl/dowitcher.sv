@@ -109,6 +109,7 @@ module dowitcher #(
     logic [CELLS-1:0]    tap_valid;
     logic [3:0]          tap_index [CELLS];
     logic [31:0]         tap_data [CELLS];
+    logic [7:0]          tap_exponent [CELLS];
     logic [CELLS-1:0]    pr_valid;
     logic [CELLS*72-1:0] pr;
     logic [CELLS-1:0]    gp_valid;
@@ -123,6 +124,7 @@ module dowitcher #(
     logic [1:0]  bus_cell;
     logic [3:0]  bus_index;
     logic [31:0] bus_data;
+    logic [7:0]  bus_exponent;
     logic        bus_record;
     logic        bus_field;
     logic [4:0]  bus_symbol;
@@ -360,6 +362,7 @@ module dowitcher #(
             .tap_valid       (tap_valid[c]),
             .tap_index       (tap_index[c]),
             .tap_data        (tap_data[c]),
+            .tap_exponent    (tap_exponent[c]),
             .pr_valid        (pr_valid[c]),
             .pr              (pr[c*72 +: 72]),
             .gp_valid        (gp_valid[c]),
@@ -395,11 +398,13 @@ module dowitcher #(
         bus_cell  = 2'd0;
         bus_index = 4'd0;
         bus_data  = 32'd0;
+        bus_exponent = 8'd0;
         for (int c = 0; c < CELLS; c++) begin
             bus_valid = bus_valid | tap_valid[c];
             bus_cell  = bus_cell | ({2{tap_valid[c]}} & 2'(c));
             bus_index = bus_index | ({4{tap_valid[c]}} & tap_index[c]);
             bus_data  = bus_data | ({32{tap_valid[c]}} & tap_data[c]);
+            bus_exponent = bus_exponent | ({8{tap_valid[c]}} & tap_exponent[c]);
         end
     end
 
@@ -412,6 +417,7 @@ module dowitcher #(
         .bus_cell        (bus_cell),
         .bus_index       (bus_index),
         .bus_data        (bus_data),
+        .bus_exponent    (bus_exponent),
         .bus_record      (bus_record),
         .bus_field       (bus_field),
         .bus_symbol      (bus_symbol),

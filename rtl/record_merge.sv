@@ -8,6 +8,7 @@ module record_merge (
     input  logic [1:0]  bus_cell,
     input  logic [3:0]  bus_index,
     input  logic [31:0] bus_data,
+    input  logic [7:0]  bus_exponent,
     input  logic        bus_record,
     input  logic        bus_field,
     input  logic [4:0]  bus_symbol,
@@ -32,6 +33,7 @@ module record_merge (
     logic [1:0]  tap_cell;
     logic [3:0]  tap_index;
     logic [31:0] tap_data;
+    logic [7:0]  tap_exponent;
     logic        tap_record;
     logic        tap_field;
     logic [4:0]  tap_symbol;
@@ -106,6 +108,7 @@ module record_merge (
         tap_cell         <= bus_cell;
         tap_index        <= bus_index;
         tap_data         <= bus_data;
+        tap_exponent     <= bus_exponent;
         tap_field        <= bus_field;
         tap_symbol       <= bus_symbol;
         tap_slot_seq     <= slot_seq;
@@ -118,7 +121,7 @@ module record_merge (
     assign beat_end = tap_valid && tap_record && tap_index[0] && record_open;
     assign own_write = (header_start && record_fits) || beat_end;
 
-    assign header = {24'd0, page_drops, own_drops, 6'd0, tap_slot_carrier, tap_slot_seq, tap_symbol, tap_field, tap_cell};
+    assign header = {16'd0, tap_exponent, page_drops, own_drops, 6'd0, tap_slot_carrier, tap_slot_seq, tap_symbol, tap_field, tap_cell};
     assign own_wdata = header_start ? {1'b0, header} : {tap_index == 4'd15, tap_data, tap_even};
 
     always_ff @(posedge clk or negedge rst_n) begin

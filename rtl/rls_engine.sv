@@ -32,6 +32,7 @@ module rls_engine #(
     output logic        tap_valid,
     output logic [3:0]  tap_index,
     output logic [31:0] tap_data,
+    output logic [7:0]  tap_exponent,
     output logic        pr_valid,
     output logic [71:0] pr,
     output logic        gp_valid,
@@ -1109,6 +1110,8 @@ module rls_engine #(
     end
 
     // Tap bus and valids
+    // The exponent register changes only at an update's exponent load, and no update runs between the symbol's last
+    // update, which writes the tap copy, and the copy's stream. The record merge reads it only on a tap copy's stream.
     logic stream_out;
 
     assign stream_out = in_stream && cycle >= 8'd3 && cycle <= 8'd18;
@@ -1118,12 +1121,14 @@ module rls_engine #(
             tap_valid <= 1'b0;
             tap_index <= 4'd0;
             tap_data  <= 32'd0;
+            tap_exponent <= 8'd0;
             pr_valid  <= 1'b0;
             gp_valid  <= 1'b0;
         end else begin
             tap_valid <= stream_out;
             tap_index <= stream_out ? 4'(cycle - 8'd3) : 4'd0;
             tap_data  <= stream_out ? read_data : 32'd0;
+            tap_exponent <= stream_out ? exponent : 8'd0;
             pr_valid  <= in_update && cycle == PR_READY;
             gp_valid  <= in_update && cycle == GP_READY;
         end
