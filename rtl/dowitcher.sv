@@ -60,6 +60,7 @@ module dowitcher #(
     logic [23:0] own_chip;
     logic        tracking_busy;
     logic        handover;
+    logic [1:0]  handover_carrier;
     logic        page_dropped;
     logic        rd_en;
     logic [8:0]  rd_addr;
@@ -206,63 +207,65 @@ module dowitcher #(
     );
 
     slot_buffer u_slot_buffer (
-        .clk             (clk_core),
-        .rst_n           (core_rst_n),
-        .own_valid       (own_valid),
-        .own_first       (own_first),
-        .own_chip        (own_chip),
-        .carrier_changed (carrier_changed),
-        .tracking_busy   (tracking_busy),
-        .handover        (handover),
-        .page_dropped    (page_dropped),
-        .rd_en           (rd_en),
-        .rd_addr         (rd_addr),
-        .rd_data         (rd_data)
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .own_valid        (own_valid),
+        .own_first        (own_first),
+        .own_chip         (own_chip),
+        .carrier_select   (carrier_select),
+        .carrier_changed  (carrier_changed),
+        .tracking_busy    (tracking_busy),
+        .handover         (handover),
+        .handover_carrier (handover_carrier),
+        .page_dropped     (page_dropped),
+        .rd_en            (rd_en),
+        .rd_addr          (rd_addr),
+        .rd_data          (rd_data)
     );
 
     // Schedule
     slot_sequencer #(
         .CELLS (CELLS)
     ) u_slot_sequencer (
-        .clk             (clk_core),
-        .rst_n           (core_rst_n),
-        .cell_enable     (cell_enable),
-        .carrier_select  (carrier_select),
-        .handover        (handover),
-        .tracking_busy   (tracking_busy),
-        .commit_request  (commit_request),
-        .rd_en           (rd_en),
-        .rd_addr         (rd_addr),
-        .rd_data         (rd_data),
-        .est_start       (est_start),
-        .est_cell        (est_cell),
-        .est_valid       (est_valid),
-        .est_chip        (est_chip),
-        .est_done        (est_done),
-        .win_valid       (win_valid),
-        .win_index       (win_index),
-        .win_chip        (win_chip),
-        .det_start       (det_start),
-        .det_slot        (det_slot),
-        .det_done        (det_done),
-        .rm_req          (rm_req),
-        .rm_chip         (rm_chip),
-        .rm_valid        (rm_valid),
-        .eng_field_start (eng_field_start),
-        .eng_preload     (eng_preload),
-        .eng_update      (eng_update),
-        .eng_y           (eng_y),
-        .eng_dir         (eng_dir),
-        .eng_copy        (eng_copy),
-        .eng_stream      (eng_stream),
-        .eng_stream_cell (eng_stream_cell),
-        .eng_stream_seed (eng_stream_seed),
-        .eng_busy        (eng_busy),
-        .bus_record      (bus_record),
-        .bus_field       (bus_field),
-        .bus_symbol      (bus_symbol),
-        .slot_seq        (slot_seq),
-        .slot_carrier    (slot_carrier)
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .cell_enable      (cell_enable),
+        .handover_carrier (handover_carrier),
+        .handover         (handover),
+        .tracking_busy    (tracking_busy),
+        .commit_request   (commit_request),
+        .rd_en            (rd_en),
+        .rd_addr          (rd_addr),
+        .rd_data          (rd_data),
+        .est_start        (est_start),
+        .est_cell         (est_cell),
+        .est_valid        (est_valid),
+        .est_chip         (est_chip),
+        .est_done         (est_done),
+        .win_valid        (win_valid),
+        .win_index        (win_index),
+        .win_chip         (win_chip),
+        .det_start        (det_start),
+        .det_slot         (det_slot),
+        .det_done         (det_done),
+        .rm_req           (rm_req),
+        .rm_chip          (rm_chip),
+        .rm_valid         (rm_valid),
+        .eng_field_start  (eng_field_start),
+        .eng_preload      (eng_preload),
+        .eng_update       (eng_update),
+        .eng_y            (eng_y),
+        .eng_dir          (eng_dir),
+        .eng_copy         (eng_copy),
+        .eng_stream       (eng_stream),
+        .eng_stream_cell  (eng_stream_cell),
+        .eng_stream_seed  (eng_stream_seed),
+        .eng_busy         (eng_busy),
+        .bus_record       (bus_record),
+        .bus_field        (bus_field),
+        .bus_symbol       (bus_symbol),
+        .slot_seq         (slot_seq),
+        .slot_carrier     (slot_carrier)
     );
 
     // Seeds, decisions and reference chips

@@ -6,9 +6,11 @@ module slot_buffer (
     input  logic        own_valid,
     input  logic        own_first,
     input  logic [23:0] own_chip,
+    input  logic [1:0]  carrier_select,
     input  logic        carrier_changed,
     input  logic        tracking_busy,
     output logic        handover,
+    output logic [1:0]  handover_carrier,
     output logic        page_dropped,
     input  logic        rd_en,
     input  logic [8:0]  rd_addr,
@@ -42,11 +44,12 @@ module slot_buffer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fill_page    <= 1'b0;
-            filling      <= 1'b0;
-            chip_count   <= '0;
-            handover     <= 1'b0;
-            page_dropped <= 1'b0;
+            fill_page        <= 1'b0;
+            filling          <= 1'b0;
+            chip_count       <= '0;
+            handover         <= 1'b0;
+            handover_carrier <= 2'd0;
+            page_dropped     <= 1'b0;
         end else begin
             handover     <= 1'b0;
             page_dropped <= 1'b0;
@@ -57,9 +60,11 @@ module slot_buffer (
             end else if (marker) begin
                 filling    <= 1'b1;
                 chip_count <= 10'd1;
+                // Take the carrier with the decision, before a write that follows the marker can change it
                 if (page_valid && !tracking_busy) begin
-                    fill_page <= !fill_page;
-                    handover  <= 1'b1;
+                    fill_page        <= !fill_page;
+                    handover         <= 1'b1;
+                    handover_carrier <= carrier_select;
                 end else if (filling) begin
                     page_dropped <= 1'b1;
                 end

@@ -6,7 +6,7 @@ module slot_sequencer #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic [CELLS-1:0] cell_enable,
-    input  logic [1:0]       carrier_select,
+    input  logic [1:0]       handover_carrier,
     input  logic             handover,
     output logic             tracking_busy,
     output logic             commit_request,
@@ -259,7 +259,7 @@ module slot_sequencer #(
                         commit_request <= 1'b1;
                         tracking_busy  <= 1'b1;
                         slot_seq       <= slot_seq + 8'd1;
-                        slot_carrier   <= carrier_select;
+                        slot_carrier   <= handover_carrier;
                         commit_count   <= 2'd0;
                         state          <= S_COMMIT;
                     end

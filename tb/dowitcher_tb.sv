@@ -1792,7 +1792,7 @@ module dowitcher_tb;
     int index;
     longint marker_cycle;
     note("carrier: carrier 0 absent, carrier 2 selected, then a change from 2 to 1 in the middle of a page");
-    cycle_limit = 80000;
+    cycle_limit = 300000;
     random_channels(0.5, 0.5);
     cfg = random_cfg(4'b0011, 16'h0F00, 16'h0500, 70, 130, 6);
     write_config(cfg, 6, 1);
@@ -1832,6 +1832,99 @@ module dowitcher_tb;
     if (slots[index].carrier != 1 || slots[index].number != 1)
       fail("bench: the slot after the change is not the first of carrier 1");
     wait_records(index, 4, 20000);
+    carrier_handover_sweep();
+  endtask
+
+  // One point of the carrier sweep: a page of carrier 0, then a change to carrier 1 that lands around its closing
+  // marker. The frame starts on the first ring edge from which its last byte falls at the given phase of the core
+  // cycle, so that one offset of each phase puts the change on any chosen edge after the marker.
+  task automatic carrier_point(int k, real phase, cfg_t cfg, output int outcome, output bit wrong);
+    int address [$];
+    bit [7:0] data [$];
+    longint first_edge;
+    longint edge_cycle;
+    longint marker_cycle;
+    real position;
+    int slots_before;
+    int match_count;
+    clean_reset(0);
+    own_capture = 1;
+    auto_expect = 0;
+    own_captured.delete();
+    cell_registers(cfg.cells[0], 0, address, data);
+    address.push_back(ADDRESS_COMMIT);
+    data.push_back(0);
+    write_registers(address, data);
+    make_page(cfg, 4'hF, 5.0, 12, page_a);
+    push_page(0, page_a, 1, 1, 3'b000);
+    wait_chips();
+
+    // Find the ring edge for the phase, then send the change and the marker
+    first_edge = ring_cycle + 3;
+    forever begin
+      position = (ring_edge_time(first_edge + 2) / core_half_ns + 1.0) / 2.0;
+      if (position - $floor(position) >= phase && position - $floor(position) < phase + 0.125)
+        break;
+      first_edge++;
+    end
+    void'(ring_push(0, ADDRESS_CARRIER, 1, 0, 3, first_edge));
+    edge_cycle = core_edges_before(ring_edge_time(first_edge + 2));
+    marker_cycle = edge_cycle + k;
+    slots_before = slot_total;
+    push_marker(0, marker_cycle);
+
+    // Records, if the marker was taken
+    while (own_captured.size() == 0 && core_cycle < marker_cycle + first_record_latency + 600)
+      @(negedge clk_core);
+    outcome = own_captured.size() > 0;
+    wrong = 0;
+    if (outcome) begin
+      foreach (own_captured[i])
+        if (own_captured[i].beats[0][17:16] != 2'd0) begin
+          note($sformatf("offset %0d: record %s of the page of carrier 0", k, identity_text(own_captured[i].beats[0])));
+          wrong = 1;
+          break;
+        end
+      if (slot_total != slots_before + 1) begin
+        note($sformatf("offset %0d: records of a hand-over that the bench did not expect", k));
+        wrong = 1;
+      end else begin
+        match_count = captured_matches(slots_before, cfg);
+        if (match_count <= 0)
+          wrong = 1;
+      end
+    end
+    own_capture = 0;
+    auto_expect = 1;
+  endtask
+
+  // A change of carrier swept over the marker that hands over a page of the old carrier
+  task automatic carrier_handover_sweep();
+    real phases [3] = '{0.125, 0.5, 0.75};
+    cfg_t cfg;
+    int outcomes [int];
+    bit wrong [int];
+    int outcome;
+    bit point_wrong;
+    note("carrier: a change from carrier 0 to 1 swept over the marker that hands over a page of carrier 0");
+    first_record_latency = 0;
+    cfg = random_cfg(4'b0001, 16'h0303, 16'h0101, 70, 130, 4);
+
+    // Measure the latency of the first record
+    clean_reset(0);
+    simple_slot(1, 1, "the reference slot");
+    note($sformatf("first own record %0d cycles after the hand-over", first_record_latency));
+
+    // Sweep the marker from before the change to after it, at three phases of the ring against the core
+    // An outcome of 1 is a marker that the change dropped, so no records
+    foreach (phases[p]) begin
+      for (int k = 4; k <= 14; k++) begin
+        carrier_point(k, phases[p], cfg, outcome, point_wrong);
+        outcomes[k] = !outcome;
+        wrong[k] = point_wrong;
+      end
+      check_sweep($sformatf("carrier change at phase %.3f", phases[p]), outcomes, wrong, 4, 14);
+    end
   endtask
 
   // Pages: a reset released mid-slot, short, long and early pages, and a page dropped while tracking
