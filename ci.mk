@@ -1,6 +1,6 @@
 # Continuous integration and whole sign-off
 
-.PHONY: ci ci-function ci-model check-exponent-limit equiv equiv-bad signoff
+.PHONY: ci ci-function ci-model check-ring-crossing check-exponent-limit equiv equiv-bad signoff
 
 # Function checks of the sign-off: sources, bench, coverage and mutants
 ci-function:
@@ -9,6 +9,22 @@ ci-function:
 # Model self-check against independent arithmetic
 ci-model:
 	$(MAKE) -C tests/model check
+
+# A ring reset alone with the ring's flag and reset crossings arriving apart, which must cause no write
+RING_CROSSING_FILES := rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/ring_port.sv rtl/config_registers.sv \
+    tb/ring_crossing_tb.sv
+
+check-ring-crossing:
+	@mkdir -p $(CHECK_BUILD)/ring_crossing
+	@echo "check-ring-crossing: log in $(CHECK_BUILD)/ring_crossing/run.log"
+	@status=0; $(CHECK_RTL_SIM) --top ring_crossing_tb $(RING_CROSSING_FILES) > $(CHECK_BUILD)/ring_crossing/run.log 2>&1 \
+	    || status=$$?; \
+	grep -c '^skew.* ok$$' $(CHECK_BUILD)/ring_crossing/run.log | sed 's/^/check-ring-crossing: points without a write: /'; \
+	grep 'WROTE' $(CHECK_BUILD)/ring_crossing/run.log || true; \
+	if [ $$status -ne 0 ] || [ "$$(grep '^CROSSING ' $(CHECK_BUILD)/ring_crossing/run.log | tail -n 1)" != "CROSSING PASS" ]; then \
+	    tail -n 3 $(CHECK_BUILD)/ring_crossing/run.log; echo "check-ring-crossing: FAIL"; exit 1; \
+	fi
+	@echo "check-ring-crossing: PASS"
 
 # The deepest-exponent run asked to reach a limit of eP, which no port stimulus reaches
 # It is a listed miss (bench_exponent_limit in signoff/pending): a failure under that row is printed as open.
@@ -32,7 +48,7 @@ equiv: final
 # machine has cores beyond the flow's (CORES, 0-7 unless given), they run beside the layout checks on
 # CI_SIDE_CORES with CI_SIDE_THREADS, and the target fails if either side fails. CI_SIDE_CORES= runs them first,
 # one after the other. CI_SIDE and CI_LAYOUT name the two sides.
-CI_SIDE := ci-function ci-model
+CI_SIDE := ci-function ci-model check-ring-crossing
 CI_LAYOUT := ci-flow early check-floorplan check-floorplan-bad equiv check-scan check-four-state check-clocks \
     check-clocks-max check-slack-rules check-views check-views-bad check-abutment check-abutment-bad check-outline check-outline-bad check-stack check-stack-bad
 CI_SIDE_CORES ?= $(shell n=$$(nproc); [ "$(CORES)" = 0-7 ] && [ $$n -ge 12 ] && echo 8-$$((n - 1)))

@@ -61,11 +61,12 @@ module ring_port (
     end
 
     // Core reset crossing
+    // The ring reset leaves it alone, so that a ring reset alone never clears the flag below.
     synchronizer #(
         .STAGES (2)
     ) u_core_active_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (core_active),
         .q     (core_active_sync)
     );
@@ -88,8 +89,10 @@ module ring_port (
     // Hold the frame for the core and toggle the flag
     assign frame_complete = in_frame && byte_index == 2'd2 && frame_taken && core_active_sync;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Clear the flag only while the core is in reset, where the core's own copy of it is cleared too. A ring reset
+    // that cleared it would look like a frame to the core whenever the two crossings arrive apart.
+    always_ff @(posedge clk) begin
+        if (!core_active_sync) begin
             ring_flag <= 1'b0;
         end else if (frame_complete) begin
             ring_flag <= !ring_flag;

@@ -45,7 +45,7 @@ reason = "the ring's toggle flag and its out-of-reset flag, each into a synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.stage[1]"]
-reason = "the core domain's released reset, into the ring port's two-stage synchronizer, so that frames are discarded while the core is in reset"
+reason = "the core domain's released reset, into the ring port's two-stage synchronizer, which the ring reset leaves alone, so that frames are discarded and the toggle flag is cleared only while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
