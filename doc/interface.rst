@@ -66,7 +66,7 @@ Ports
      - in
      - 1
      - south
-     - beat valid; the stream has no TREADY
+     - beat valid; the stream has no TREADY, and a beat may come in every cycle, since the block takes one each cycle
    * - m_chip_tdata, m_chip_tid, m_chip_tuser, m_chip_tvalid
      - out
      - 36
@@ -143,6 +143,11 @@ marker, when the next marker arrives. At that marker:
 * Otherwise the page is dropped and counted, and the same page starts to fill
   again. A page under tracking is never written.
 
+Tracking of a page ends within one slot time (110,592 core cycles) of its
+hand-over, with or without an enabled cell, and its exact end is free. With
+no cell enabled the block still runs the updates of both fields and sends no
+record, and it is idle again after about 92,000 to 94,000 cycles.
+
 Chips after the 864th and before the next marker make the page invalid.
 Chips that arrive before the first marker after a reset or a carrier change
 are discarded. A reset clears both valid flags. A carrier change takes effect
@@ -185,9 +190,9 @@ follow the same rule.
    * - 23:18
      - 0
    * - 31:24
-     - own records dropped since the previous own record was sent, saturating at 255
+     - own records dropped since the previous own record entered the FIFO, saturating at 255
    * - 39:32
-     - pages dropped since the previous own record was sent, saturating at 255
+     - pages dropped since the previous own record entered the FIFO, saturating at 255
    * - 47:40
      - eP, the shared exponent of the cell's P after the last update of the symbol, two's complement, -128 to 127. Added in release 1.4, and 0 from a release 1.3 copy.
    * - 63:48
@@ -221,7 +226,9 @@ position 0.
 ``ring_port`` holds the address and data of the last frame taken and toggles
 a flag. ``config_registers`` passes the flag through a three-stage
 synchronizer and performs the write when the synchronized flag differs from
-its previous value, within five core cycles of the toggle. The holding
+its previous value, within five core cycles of the toggle. The flag toggles
+one ``clk_ring`` cycle after the south ring register samples the frame's
+last byte. The holding
 registers change at most once every three ring cycles, so they are stable
 while the core reads them.
 
@@ -244,13 +251,13 @@ There is no read access.
      - cell c midamble code, byte i holds b(8i) in bit 0 to b(8i+7) in bit 7 (staged)
      - 0
    * - 48c + 17, 48c + 18
-     - cell c scrambling code v(0..7), v(8..15) (staged)
+     - cell c scrambling code, bit j of the first byte holds v(j) and bit j of the second v(8 + j) (staged)
      - 0
    * - 48c + 19, 48c + 20
-     - cell c code mask, codes 0 to 7, 8 to 15 (staged)
+     - cell c code mask, bit j of the first byte for code j and bit j of the second for code 8 + j (staged)
      - 0
    * - 48c + 21, 48c + 22
-     - cell c modulation, bit k set for 16QAM on code k, codes 0 to 7, 8 to 15 (staged)
+     - cell c modulation, a bit set for 16QAM, bit j of the first byte for code j and bit j of the second for code 8 + j (staged)
      - 0
    * - 48c + 24 to 48c + 39
      - cell c gain G(k) of code k = address - 48c - 24 (staged)
@@ -274,7 +281,10 @@ release, ``rst_core_n`` for ``clk_core`` and ``rst_ring_n`` for
 ``clk_ring`` cycles, 33 ``clk_core`` cycles). Its synchronizer has two
 stages, so the domain leaves reset at the second rising edge of its clock
 after the reset input rises, and a transfer at the third edge is the first
-one accepted. In test mode the synchronizers are bypassed.
+one accepted. ``s_rec_tready`` comes from a register that is low through the
+second edge and rises at the third, so the first record beat from the copy
+below is taken at the fourth edge. In test mode the synchronizers are
+bypassed.
 
 The core reset alone clears the slot buffer's fill state and valid flags,
 stops tracking, empties the record FIFO and the output buffer, clears the
@@ -282,16 +292,22 @@ counters and returns every register of ``config_registers`` to its reset
 value. While it lasts, ``m_chip_tvalid``, ``m_rec_tvalid`` and
 ``s_rec_tready`` are low, chips are ignored, and ring frames addressed to
 this copy are discarded (the ring port sees the core reset through a
-synchronizer). The ring keeps forwarding. After the core reset no frame
-taken before or during it is performed.
+synchronizer, which also clears the toggle flag within 160 ns). The ring
+keeps forwarding. After the core reset no frame taken before or during it is
+performed.
+
+A core reset also cuts the records that are crossing the record ports. The
+beats that the copy holds are lost, and a record leaving north is cut
+without ``tlast``. The rest of a record from below that the reset cut
+leaves as a record of fewer than nine beats, ending with ``tlast``.
 
 The ring reset alone clears the ring port: ``ring_out_frame`` is low while it
 lasts and the frame in progress is lost. It causes no register write. The
-core domain sees the ring reset through a two-stage synchronizer, and copies
-the synchronized flag into its previous value, without a write, while the
-ring reset or the core reset lasts and for five core cycles after either
-ends. The flag's synchronizer has one stage more than the reset's, so the
-flag never changes before the core sees the ring reset.
+toggle flag keeps its value through it, so that a ring reset never looks
+like a frame to the core, whatever the delays of the two crossings. The core
+domain sees the ring reset through a two-stage synchronizer, and copies the
+synchronized flag into its previous value, without a write, while the ring
+reset or the core reset lasts and for five core cycles after either ends.
 
 Where requests meet
 -------------------
@@ -314,7 +330,7 @@ or port. Each gives the outcome, or says that the order is free.
    * - A carrier change while a page fills
      - The page is discarded without being counted. The first marker of the new carrier starts a page. A write of the value already selected changes nothing. Select 3 takes no chips.
    * - A carrier change within five core cycles of a marker of either carrier
-     - Whether that marker is taken is free; the host cannot place a ring write more closely.
+     - Whether that marker is taken is free; the host cannot place a ring write more closely. Where it hands a page over, the slot's records carry the carrier of that page.
    * - A marker while tracking is busy, or after a short or long page
      - The page is dropped and counted, and the same page fills again from this marker. The staged configuration is not committed.
    * - The first marker after a reset or a carrier change
@@ -327,7 +343,7 @@ or port. Each gives the outcome, or says that the order is free.
      - They alternate. An own record takes part only once all nine beats are in the FIFO. The beats of one record are never separated by a beat of the other source.
    * - ``s_rec_tready`` and the copy below
      - The input buffer holds four beats behind the port register. ``s_rec_tready`` is high in a cycle when at most two beats will be held after the next edge, counting the beat that leaves.
-   * - A ring frame that ends during a core reset, or within five core cycles after the core domain sees both resets released
-     - The frame is discarded. A frame that ends later is performed.
+   * - A ring frame whose last byte the south ring register samples during a core reset, or at or before the first ``clk_ring`` edge after the core domain leaves reset
+     - The frame is discarded. A frame whose last byte is sampled later is performed.
    * - A ring reset during a frame
      - The frame is lost; no write results, whatever the number of frames taken before.

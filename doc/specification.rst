@@ -54,14 +54,19 @@ the steps below, all cells in lockstep.
      - 1,024 or less
    * - field start: engine load, seed streams, regressor preload, two symbols detected with the seed taps (twice)
      - 2 x 3,072 or less
-   * - 22 periods of 8 updates of 256 cycles, with a tap stream window of 128 cycles ahead of periods 1 to 21 (twice)
-     - 2 x 47,744
+   * - 22 periods of 8 updates of 256 cycles, with a tap stream window of at most 128 cycles ahead of periods 1 to 21 (twice)
+     - 2 x 47,744 or less
    * - drain of the last records (twice)
-     - 2 x 512
+     - 2 x 512 or less
    * - total
-     - 103,680 (94% of the slot time)
+     - 103,680 or less (94% of the slot time)
 
-The remaining 6,912 cycles are margin. Every pipeline stage that is added to
+The remaining 6,912 cycles or more are margin. The sequencer streams the
+enabled engines one after the other and then goes on, so the window is
+shorter than 128 cycles. At the north port, symbols leave 2,097 cycles apart
+at ``CELLS`` = 2 and 2,143 at ``CELLS`` = 4, the first record of field 2
+leaves 51,251 or 54,713 cycles after the hand-over, and ``slot_cycles`` is
+95,317 or 99,791. Every pipeline stage that is added to
 the update loop costs 352 cycles a slot, so the update loop is held to 256
 cycles.
 
