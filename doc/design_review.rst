@@ -92,8 +92,8 @@ Second review
    * - S2
      - A reset of one clock domain alone changes the ring's toggle flag, and the core then performs a write that was never sent, or repeats the last one.
      - serious
-     - The core sees the ring reset through a synchronizer, and copies the synchronized flag without writing while either reset lasts and for five cycles after; the flag's synchronizer has one stage more than the reset's.
-     - bench run resets_alone, with odd and even frame counts
+     - The core sees the ring reset through a synchronizer, and copies the synchronized flag without writing while either reset lasts and for five cycles after. The ring reset leaves the toggle flag as it is, and the core reset clears it through the ring port's synchronizer of the core reset, so that no skew between the two crossings can make a write (release 1.5, table below).
+     - bench run resets_alone, with odd and even frame counts; ``make check-ring-crossing``, with the two crossings up to 20 ns apart
    * - S3
      - A commit that is still pending at a slot start takes a configuration that the host has half rewritten; a marker that drops a page still commits.
      - serious

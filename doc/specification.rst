@@ -971,93 +971,17 @@ Checks
     pins. The sign-off holds the limit at every corner and mode on its
     parasitics.
 
-Functional ECO of release 1.4
------------------------------
+Releases and the functional ECO
+-------------------------------
 
-Release 1.4 is made as a functional ECO on release 1.3's final database, so
-that release 1.3's placement and clock tree stand and only the changed nets
-are routed again. Its RTL, model, testbench and design description are release
-1.3's with the patches in ``eco/`` applied, in a copy under
-``build/eco/src``. The sources in ``rtl/``, ``model/`` and ``tb/`` and release
-1.3's flow scripts are not changed, so the flow without ``LAYOUT=eco`` still
-builds release 1.3 byte for byte (final DEF SHA-256 beginning
-``8a199e458001``). The ECO'd layout is held to the same limits as release
-1.3's.
-
-The patched copy is synthesized with the block's own settings.
-``flow/eco_patch.py`` then compares that netlist with release 1.3's routed
-netlist by random simulation of 32,768 patterns, with register outputs,
-inputs and SRAM outputs as named leaves and ``scan_en`` held at 0. Logic that
-a new register reaches is never matched to an old net. The fan-in of each new
-register is copied down to nets that the routed netlist already computes,
-matched on balanced signatures only, because a net that rarely toggles could
-match the wrong net. Where a changed net, evaluated with the new registers at
-0, equals a net of the routed netlist or its inverse, that old net is handed
-to the changed logic. Every register pin of the patched routed netlist is then
-simulated against the patched synthesis, and the script stops on any
-difference.
-
-The ECO stage (``flow/functional_eco.tcl``) works on release 1.3's final
-database in these steps:
-
-1. Create the new nets, the copied gates and the new registers as scan flops.
-2. Hand each old net to the changed logic. Its driver gives way to a buffer of
-   the same drive strength at the driver's place, so the old net keeps its
-   loads and wires.
-3. Sweep the cells that no longer drive anything.
-4. Place each new cell at the middle of the placed cells that it connects to.
-   Each new register joins a clock leaf and is placed beside the leaf's
-   buffer. A leaf is taken only among the clock nets of start registers that
-   the patched netlist clocks from the same net as the new register (the
-   ungated ``clk_core``), only where every sink is a register and there are
-   fewer than 8 sinks, counted again after each join. Of these, the leaf
-   nearest the register's data is taken.
-5. Give each new register without a reset a tie cell of its own beside it.
-6. Insert each new register into the scan chain of the nearest chained flop
-   on its leaf, ahead of that flop.
-7. Legalize the new cells with every start cell locked.
-8. Repair slews on the new nets and repair hold, with the start cells and the
-   untouched nets set dont_touch.
-9. Route the changed nets again, incrementally.
-
-Two slew rounds (``flow/functional_eco_slews.tcl``) follow, each in a session
-of its own. They time the routed wires at slow on the kit's maximum rules and
-repair the pins that the new wires pushed over the limit by coupling, with
-buffers alone and every start cell dont_touch. The second round writes the
-final DEF, netlist and database.
-
-The sign-off configuration of the ECO'd layout holds release 1.3's final
-layout frozen: its ports, pins, pin order, outline, placement and clock tree.
-The exceptions are named there. They are the 15 start cells of the old header
-logic and its buffers, which drive nothing once the changed logic takes their
-loads and are swept, and the 24 new registers on the clock tree's leaves. The
-ECO has three goals of its own.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 68
-
-   * - figure
-     - bar
-     - reason
-   * - ``cells_added``
-     - at most 320
-     - Synthesis makes 102 cells for the change, 24 registers and 78 gates.
-       The layout adds a driver for each of the 11 old nets that take the
-       change, a tie cell beside each register without a reset, and the
-       buffers that the slew repairs on the kit's maximum rules need for the
-       new nets from the engines to the record merge and for their
-       neighbours' coupling. The bound is a little over three times the
-       synthesis' count.
-   * - ``cells_moved``
-     - 0
-     - No start cell moves, so release 1.3's placement and clock tree stand.
-   * - ``nets_rerouted``
-     - recorded
-     - The count of nets routed again, kept as a record of the change's reach.
-
-Run r94 added 314 cells and routed 478 nets again by the flow's count, with 0
-router violations.
+Release 1.4 added the exponent field as a functional ECO on release 1.3's
+final database, with the RTL, model, bench and design description changes as
+patches in ``eco/`` and the ECO stage in ``eco.mk``, ``flow/eco_patch.py``
+and ``flow/functional_eco.tcl``, with ``signoff/dowitcher_eco.toml`` as its
+sign-off configuration. Release 1.5 carries the field and two mends in its
+own sources and is laid out with the block's own flow, so those files are no
+longer part of the build. They run at commit ``ddd2d92``, the last of release
+1.4.
 
 Test
 ----
@@ -1100,6 +1024,9 @@ Chip path
    * - handover, page_dropped
      - slot_buffer, slot_sequencer and record_merge
      - pulses at a marker: the filled page goes to tracking, or it is dropped and counted
+   * - handover_carrier[1:0]
+     - slot_buffer, slot_sequencer
+     - the carrier select that the hand-over decision used, registered with handover; the sequencer keeps it as ``slot_carrier``
    * - rd_en, rd_addr[8:0]
      - slot_sequencer, slot_buffer
      - read of word rd_addr of the page under tracking
@@ -1122,7 +1049,10 @@ cycle where a commit is pending.
 From ``ring_port``, in the ring domain: ``ring_flag``, ``ring_addr[7:0]``,
 ``ring_data[7:0]`` and ``ring_active`` (high while the ring domain is out of
 reset). To ``ring_port``: ``core_active`` (high while the core domain is out
-of reset), which ``ring_port`` synchronizes.
+of reset), which ``ring_port`` synchronizes without the ring reset. While the
+synchronized ``core_active`` is low, ``ring_port`` takes no frame and holds
+``ring_flag`` at 0. The ring reset leaves ``ring_flag`` as it is, so that it
+never changes the flag that the core compares.
 
 Seeding
 ~~~~~~~
