@@ -16,21 +16,30 @@ module ring_port (
 
     logic [7:0] in_data;
     logic       in_frame;
+    logic [7:0] previous_data;
+    logic       armed;
     logic       core_active_sync;
     logic [1:0] next_byte;
     logic [1:0] byte_index;
     logic       frame_taken;
-    logic [7:0] frame_addr;
     logic       frame_complete;
 
     // Input registers
+    // They and the byte before have no reset, so that a frame held for the core never takes a value that a ring
+    // reset cleared.
+    always_ff @(posedge clk) begin
+        in_data       <= ring_in_data;
+        in_frame      <= ring_in_frame;
+        previous_data <= in_data;
+    end
+
+    // Arm once the frame signal is seen low after a ring reset, so that a reset released in the middle of a frame
+    // never takes its remaining bytes as a new frame
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_data  <= '0;
-            in_frame <= 1'b0;
-        end else begin
-            in_data  <= ring_in_data;
-            in_frame <= ring_in_frame;
+            armed <= 1'b0;
+        end else if (!in_frame) begin
+            armed <= 1'b1;
         end
     end
 
@@ -51,7 +60,7 @@ module ring_port (
             ring_out_data  <= '0;
             ring_out_frame <= 1'b0;
         end else begin
-            ring_out_frame <= in_frame;
+            ring_out_frame <= in_frame && armed;
             if (in_frame && byte_index == 2'd0) begin
                 ring_out_data <= in_data - 8'd1;
             end else begin
@@ -75,22 +84,21 @@ module ring_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_taken <= 1'b0;
-            frame_addr  <= '0;
-        end else if (in_frame) begin
-            if (byte_index == 2'd0) begin
-                frame_taken <= in_data == 8'd0;
-            end
-            if (byte_index == 2'd1) begin
-                frame_addr <= in_data;
-            end
+        end else if (in_frame && byte_index == 2'd0) begin
+            frame_taken <= in_data == 8'd0;
         end
     end
 
-    // Hold the frame for the core and toggle the flag
-    assign frame_complete = in_frame && byte_index == 2'd2 && frame_taken && core_active_sync;
+    // Register the end of a frame as its last byte enters, without a reset
+    // A ring reset that falls at that edge leaves the register either set or clear, and the flag and the held
+    // frame below then follow that one register on the next edge.
+    always_ff @(posedge clk) begin
+        frame_complete <= armed && ring_in_frame && in_frame && byte_index == 2'd1 && frame_taken;
+    end
 
-    // Clear the flag only while the core is in reset, where the core's own copy of it is cleared too. A ring reset
-    // that cleared it would look like a frame to the core whenever the two crossings arrive apart.
+    // Hold the frame for the core and toggle the flag
+    // The flag is cleared only while the core is in reset, where the core's own copy of it is cleared too. A ring
+    // reset that cleared it would look like a frame to the core whenever the two crossings arrive apart.
     always_ff @(posedge clk) begin
         if (!core_active_sync) begin
             ring_flag <= 1'b0;
@@ -99,11 +107,9 @@ module ring_port (
         end
     end
 
-    // Keep the held frame through a ring reset, because the core can still
-    // be writing it when the reset arrives
     always_ff @(posedge clk) begin
-        if (frame_complete) begin
-            ring_addr <= frame_addr;
+        if (frame_complete && core_active_sync) begin
+            ring_addr <= previous_data;
             ring_data <= in_data;
         end
     end

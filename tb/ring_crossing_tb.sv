@@ -43,6 +43,9 @@ module ring_crossing_tb;
     real skews [SKEW_COUNT] = '{-20.0, -12.207, -6.1035, -0.4, 0.0, 0.1, 0.4, 1.0, 2.0, 3.0, 6.1035, 12.207, 18.0,
                                 20.0};
 
+    // List the times of a ring reset against a ring edge
+    real leads [5] = '{-0.5, -0.1, 0.0, 0.1, 0.5};
+
     // List phases, ring_flag's arrival ahead of the next core edge
     // The phases at and just before the edge also stand for a metastable first stage that resolves late.
     real phases [PHASE_COUNT] = '{5.5, 3.0, 1.0, 0.2, 0.05, 0.0};
@@ -116,10 +119,15 @@ module ring_crossing_tb;
         .carrier_changed (carrier_changed)
     );
 
-    // Count register writes
+    // Count register writes, keeping the last address and data
+    logic [7:0] last_addr;
+    logic [7:0] last_data;
+
     always @(negedge clk_core) begin
         if (u_config_registers.write === 1'b1) begin
             writes++;
+            last_addr = ring_addr;
+            last_data = ring_data;
         end
     end
 
@@ -224,7 +232,83 @@ module ring_crossing_tb;
         enable = cell_enable[1];
     endtask
 
+    // Reset both domains and wait for the ring
+    task automatic fresh_start();
+        flag_delay = 1.0;
+        active_delay = 1.0;
+        rst_core_pin_n = 1'b0;
+        rst_ring_pin_n = 1'b0;
+        ring_in_frame = 1'b0;
+        #100.0;
+        rst_core_pin_n = 1'b1;
+        rst_ring_pin_n = 1'b1;
+        repeat (8) @(posedge clk_ring);
+    endtask
+
+    // Run frames back to back with the frame signal held high, and a ring reset alone released inside a frame
+    // No write may follow the release until the frame signal has been low, and a frame after that must be written.
+    task automatic stream_point(int offset, output int stray_writes, output bit later_ok);
+        bit [7:0] stream [6] = '{8'd0, 8'd0, 8'd1, 8'd0, 8'd194, 8'd0};
+        int released_count;
+
+        fresh_start();
+        fork
+            begin
+                for (int i = 0; i < 48; i++) begin
+                    ring_byte(1'b1, stream[i % 6]);
+                end
+                ring_byte(1'b0, 8'd0);
+                ring_byte(1'b0, 8'd0);
+            end
+            begin
+                repeat (13) @(posedge clk_ring);
+                #3.0;
+                rst_ring_pin_n = 1'b0;
+                repeat (8 + offset) @(posedge clk_ring);
+                #3.0;
+                rst_ring_pin_n = 1'b1;
+                released_count = writes;
+            end
+        join
+        #100.0;
+        stray_writes = writes - released_count;
+        send(8'd202, 8'h3c);
+        later_ok = last_addr == 8'd202 && last_data == 8'h3c;
+    endtask
+
+    // Assert a ring reset alone around the ring edge that completes a frame
+    // The frame may be written or lost, but a write must carry exactly the frame's address and data.
+    task automatic cut_point(int edge_offset, real lead, output int cut_writes, output bit cut_ok);
+        int start_count;
+
+        fresh_start();
+        send(8'd0, 8'd1);
+        start_count = writes;
+        fork
+            begin
+                ring_byte(1'b1, 8'd0);
+                ring_byte(1'b1, 8'd193);
+                ring_byte(1'b1, 8'd2);
+                ring_byte(1'b0, 8'd0);
+            end
+            begin
+                repeat (3 + edge_offset) @(posedge clk_ring);
+                #(RING_PERIOD + lead);
+                rst_ring_pin_n = 1'b0;
+            end
+        join
+        #300.0;
+        rst_ring_pin_n = 1'b1;
+        repeat (8) @(posedge clk_ring);
+        cut_writes = writes - start_count;
+        cut_ok = cut_writes == 0 || (cut_writes == 1 && last_addr == 8'd193 && last_data == 8'd2);
+    endtask
+
     int   failures = 0;
+    int   stray_writes;
+    bit   later_ok;
+    int   cut_writes;
+    bit   cut_ok;
     int   window_writes;
     bit   flag_moved;
     logic enable;
@@ -251,13 +335,36 @@ module ring_crossing_tb;
             end
         end
 
+        // Release a ring reset inside a stream of frames, at each byte of a frame
+        for (int offset = 0; offset < 3; offset++) begin
+            stream_point(offset, stray_writes, later_ok);
+            $display("stream, released %0d ring cycles later  writes before the frame signal fell %0d  next frame %0s  %0s",
+                     offset, stray_writes, later_ok ? "written" : "NOT WRITTEN",
+                     stray_writes == 0 && later_ok ? "ok" : "WROTE");
+            if (stray_writes != 0 || !later_ok) begin
+                failures++;
+            end
+        end
+
+        // Cut a frame with a ring reset around the edges that take its last byte and complete it
+        for (int edge_offset = -1; edge_offset <= 1; edge_offset++) begin
+            foreach (leads[l]) begin
+                cut_point(edge_offset, leads[l], cut_writes, cut_ok);
+                $display("cut, ring edge %2d  lead %5.2f ns  writes %0d  %0s", edge_offset, leads[l], cut_writes,
+                         cut_ok ? "ok" : "WROTE");
+                if (!cut_ok) begin
+                    failures++;
+                end
+            end
+        end
+
         // Report the result
         if (failures == 0) begin
             $display("CROSSING PASS");
             $finish;
         end else begin
             $display("CROSSING FAIL: %0d points wrote", failures);
-            $fatal(1, "stale ring frame written during a ring reset");
+            $fatal(1, "a ring reset alone caused a write");
         end
     end
 
