@@ -221,7 +221,9 @@ frame signal falling is discarded.
 A copy forwards every byte one ``clk_ring`` cycle after its input register,
 with the hop count (the first byte of each frame) decremented by 1, modulo
 256. It takes a frame whose hop count is 0. The copy next to the host has
-position 0.
+position 0. After a ring reset the port takes and forwards no frame until it
+has sampled ``ring_in_frame`` low, so that the rest of a frame that the reset
+cut is never taken as a frame, here or in the copies above.
 
 ``ring_port`` holds the address and data of the last frame taken and toggles
 a flag. ``config_registers`` passes the flag through a three-stage
@@ -346,4 +348,4 @@ or port. Each gives the outcome, or says that the order is free.
    * - A ring frame whose last byte the south ring register samples during a core reset, or at or before the first ``clk_ring`` edge after the core domain leaves reset
      - The frame is discarded. A frame whose last byte is sampled later is performed.
    * - A ring reset during a frame
-     - The frame is lost; no write results, whatever the number of frames taken before.
+     - The frame is lost; no write results, whatever the number of frames taken before. A frame whose last byte the south ring register sampled at or before the edge where the ring reset falls may still be performed, with its own address and data; whether it is, is free.

@@ -321,7 +321,7 @@ synchronizer.
    * - config_registers
      - Staged and committed copies of the ring registers in the core domain, and the carrier select.
    * - ring_port
-     - The only logic in the ring clock domain. Registers the ring, forwards it north, and holds each frame addressed to this copy for the core.
+     - The only logic in the ring clock domain. Registers the ring, forwards it north, and holds each frame addressed to this copy for the core. The registers that hold a frame for the core, its flag and the end of a frame have no ring reset, so that a reset never gives them a value that it cleared.
    * - record_merge
      - Formats tap records, holds them in a FIFO of 64 beats, and merges them with the records of the copy below at record boundaries.
 
