@@ -112,7 +112,7 @@ Runs
      - R4, S3
      - 2.4
    * - carrier
-     - Carrier 0 absent and carrier 2 selected: the first slot of carrier 2 is tracked and its records carry carrier 2, also after the select changes during tracking. A change from carrier 2 to 1 in the middle of a page discards the page without counting it, and filling starts at the next marker of carrier 1.
+     - Carrier 0 absent and carrier 2 selected: the first slot of carrier 2 is tracked and its records carry carrier 2, also after the select changes during tracking. A change from carrier 2 to 1 in the middle of a page discards the page without counting it, and filling starts at the next marker of carrier 1. Then a page of carrier 0 and a change to carrier 1 whose frame ends at three phases of the ring against the core, with the closing marker 4 to 14 cycles after the frame's last ring edge: each point must drop the marker or give records that carry carrier 0 and match the model, and the outcome must change once.
      - R5
      - 0.6
    * - pages
@@ -269,27 +269,17 @@ hashes equal those of the design in every run. For 92 every run still
 passes, and each record leaves two cycles earlier after its hand-over than on
 the design, with the same beats.
 
-Release 1.4
------------
+Exponent field
+--------------
 
-Release 1.4 puts eP in bits 47:40 of every own record's header (specification,
-exponent in the record header). Its RTL, model, testbench and design
-description are release 1.3's with the patches in ``eco/`` applied, in a copy
-under ``build/eco/src``, and ``rtl/``, ``model/`` and ``tb/`` are not
-changed. ``make ci-function-eco`` builds the copy and runs the sign-off's
-source, bench, coverage and mutant checks on it. To run part of it by hand, build the copy
-with ``make LAYOUT=eco eco-source`` and give the sign-off the configuration
-of the ECO'd layout::
-
-    signoff run signoff/dowitcher_eco.toml --only design,bench
-
-The model's ``record_t`` gains ``ep``, eP of the engine after the pass of the
-symbol's last update, and the testbench puts it in bits 47:40 of each
-expected header. Every own record of every run is checked in those bits
-against the model, and in bits 23:18 and 63:48 against 0. A miss prints
-``record ... carries exponent X, expected Y``, and each run prints the range
-of exponents that it checked. The patched design description adds one run,
-and the testbench has a second run that is kept as a listed miss.
+Every own record carries eP in bits 47:40 of its header (specification,
+exponent in the record header). The model's ``record_t`` holds ``ep``, eP of
+the engine after the pass of the symbol's last update, and the testbench puts
+it in bits 47:40 of each expected header. Every own record of every run is
+checked in those bits against the model, and in bits 23:18 and 63:48 against
+0. A miss prints ``record ... carries exponent X, expected Y``, and each run
+prints the range of exponents that it checked. Two runs aim at the deepest
+exponents.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +295,7 @@ and the testbench has a second run that is kept as a listed miss.
      - The same run, which also asks for eP at -128 or 127.
      - fails, listed miss
 
-Both runs use ``+seed=17``. The wall time of ``exponent_deep`` was not
-recorded.
+Both runs use ``+seed=17``, and ``exponent_limit`` is not in ``design.json``.
 
 No run reaches eP = -128 or 127, so the hold of ns at those limits is never
 seen at the ports. P stays positive definite, so the hold rule keeps its
@@ -315,35 +304,48 @@ regressor energy bounds its fall. A search of the model over 12,000 stimuli
 of chips, codes, gains, modulation, n and cells, with hill-climbs both ways,
 found nothing beyond -17 to -9 (run r94), and the testbench may only drive
 the block's ports. The run stays in as ``bench_exponent_limit`` in
-``signoff/pending``, and ``make LAYOUT=eco check-exponent-limit`` prints it
-as ``OPEN`` while that row stands and as ``FAIL`` without it.
+``signoff/pending``, and ``make check-exponent-limit`` prints it as ``OPEN``
+while that row stands and as ``FAIL`` without it.
 
-.. list-table:: Results on the patched copy, run r94
+The check of bits 47:40 was seen to fail when it was added (run r94):
+release 1.3's testbench failed on the field in 10 of 11 runs, and the
+testbench with the field failed in 11 of 12 runs on an RTL with header bit
+40 tied to 0 (``carries exponent -10, expected -9``).
+
+Ring reset crossing
+-------------------
+
+A whole-block simulation cannot separate the ring flag's crossing from the
+ring reset's, because both start in one flop clear. ``tb/ring_crossing_tb.sv``
+runs ``ring_port`` and ``config_registers`` with their two reset
+synchronizers, and delays the two crossing nets by amounts that the bench
+sets for each point. ``make check-ring-crossing`` runs it on the simulator,
+and ``make ci`` runs it beside the layout checks. It takes under a second.
+
+.. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 22 58 20
 
-   * - check
-     - result
-   * - sign-off bench
-     - 16 of 16 pass
-   * - ``slot_cycles`` (workload)
-     - 95,317 cycles, as in release 1.3
-   * - eP over the own records of every run
-     - -17 to -9
-   * - sign-off coverage
-     - passes
-   * - sign-off mutants
-     - pass, with release 1.3's five survivors (24, 92, 93, 97 and 109) and none in the changed lines
-   * - release 1.3's testbench on the patched RTL
-     - fails in 10 of 11 runs, on its old check that bits 63:40 are 0 and on nothing else
-   * - patched testbench on the patched RTL with header bit 40 tied to 0
-     - fails in 11 of 12 runs with ``carries exponent -10, expected -9``
+   * - case
+     - stimulus and check
+     - points
+   * - skew
+     - A frame that writes 1 to cell 1's enable leaves the flag at 1, a core reset alone clears the staged enable, then a ring reset alone. ``ring_active`` reaches the core from 20 ns before to 20 ns after ``ring_flag``, with ``ring_flag``'s change 0 to 5.5 ns ahead of a core edge. A commit afterwards must leave cell 1 disabled.
+     - 14 skews at 6 phases
+   * - stream
+     - Frames back to back with the frame signal held high, and a ring reset alone released at each byte of a frame. No write may follow until the frame signal falls, and the next frame must then be written.
+     - 3
+   * - cut
+     - A frame cut by a ring reset from 0.5 ns before to 0.5 ns after the edge that takes its last byte and the two edges around it. A write, if any, must carry the frame's own address and data.
+     - 15
 
-The last two rows are the new check's bad inputs. The planned engine had a
-term that kept seed streams off the exponent. The review of the plan found
-that it changed no port, because the record merge reads the exponent only on
-a tap copy's stream, and the term was left out of the design as dead logic
-(design review, functional ECO of release 1.4).
+On release 1.4's ring port 40 points write: 37 of the skew points, from a
+skew of 0.1 ns at a phase of 0.05 ns, and all three stream points, with 4 to
+8 writes of bytes that were never a frame. The first release 1.5 mend, which
+kept the flag through a ring reset, still failed the three stream points. The
+final port passes every point. A zero-delay simulation cannot show a reset
+that clears the frame logic while the flag samples it; that race was worked
+through edge by edge in the review (design review, release 1.5).
 
 What is not checked
 -------------------
@@ -361,8 +363,10 @@ What is not checked
 * The exact cycle on which a register write is performed is not checked. The
   commit run checks that the write takes effect once and within 12 cycles of
   its last ring edge.
-* No run drives eP to -128 or 127 (release 1.4, above). The run that asks
+* No run drives eP to -128 or 127 (exponent field, above). The run that asks
   for it is the listed miss ``bench_exponent_limit``.
+* The ring crossing bench runs the RTL of two units, not the netlist, and
+  with zero-delay logic. The carrier sweep runs at ``CELLS`` = 2 only.
 * No run feeds the south port the records of a release 1.3 copy, which the
   review of release 1.4's change asked for. Records of the copy below are
   checked to pass unchanged, as in release 1.3.
