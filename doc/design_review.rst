@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and worked concrete cases through it. A
 second review of the plan added five cases, and the closure at the freeze
-outline, the clock distribution, the data paths and release 1.4's functional
-ECO added the tables after it.
+outline, the clock distribution, the data paths, release 1.4's functional
+ECO and release 1.5's two mends added the tables after it.
 Each row gives the failing case, its severity, the fix that the specification
 now holds, and the test or run that covers it.
 
@@ -463,3 +463,37 @@ follows this document's scale. The run figures are those of run r94.
      - minor
      - Each new register without a reset is given a tie cell of its own beside it. The repair then merged six of the eight into neighbouring tie cells.
      - sign-off electrical check, 19 of 19 (run r95)
+
+Mends of release 1.5
+--------------------
+
+The two mends of release 1.5 (the slot carrier taken with the hand-over
+decision, and a ring reset that no longer moves the toggle flag), with the
+interface guide, were given to one reviewer who had no part in them. The
+reviewer worked the cases edge by edge through the RTL and in small
+simulations of the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - With the flag and the held frame kept through a ring reset, a reset that falls at the edge completing a frame clears the frame logic and the input registers while the flag and ``ring_addr``/``ring_data`` sample them. The flag toggles with a half-cleared frame, and the core writes 0 to register 0, cancelling a pending commit.
+     - serious
+     - The end of a frame is registered without a reset as its last byte enters, and the held frame comes from the input register and the byte before it, which have no reset. The flag and the held frame follow that one register on the next edge.
+     - worked edge by edge in the review; ``make check-ring-crossing`` cut points, which zero-delay simulation can only check for the frame's own address and data
+   * - F2
+     - A ring reset released while frames run back to back with the frame signal held high takes the next byte as a hop count, writes bytes that were never a frame, and forwards a frame edge in mid-stream to the copies above. Release 1.4 did the same.
+     - serious
+     - The port arms only once it has sampled the frame signal low after a ring reset, and neither takes nor forwards a frame before that.
+     - ``make check-ring-crossing`` stream points, which fail on release 1.4's port with 4 to 8 writes each
+   * - F3
+     - The commit takes the staged copy two edges after the hand-over decision, so a staged write performed on those edges cancels the commit, while the guide grants a free window near a marker only to carrier changes.
+     - minor
+     - No change. The commit takes the staged copy and the pending flag on one edge, the guide's rows are given against the commit, and two ring writes land at least about 20 core cycles apart, so a host cannot see the two edges.
+     - bench run commit
