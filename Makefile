@@ -43,7 +43,8 @@ ECO_INPUTS = $(BUILD)/route.odb $(BUILD)/route.spef $(CONSTRAINTS) $(FLOW_LIBRAR
 SLEWS_1_INPUTS = $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/eco_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
 SLEWS_2_INPUTS = $(BUILD)/slews_1.odb $(BUILD)/slews_1.spef $(BUILD)/slews_1_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
 ECO_2_INPUTS = $(BUILD)/slews_2.odb $(BUILD)/slews_2.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/eco.tcl
-SLEWS_INPUTS = $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef $(BUILD)/eco_2_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
+SLEWS_3_INPUTS = $(BUILD)/eco_2.odb $(BUILD)/eco_2.spef $(BUILD)/eco_2_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
+SLEWS_INPUTS = $(BUILD)/slews_3.odb $(BUILD)/slews_3.spef $(BUILD)/slews_3_max.spef $(CONSTRAINTS) $(FLOW_LIBRARY) flow/slews.tcl
 FINAL_INPUTS = $(BUILD)/slews.odb $(FLOW_LIBRARY) flow/final.tcl flow/gds.py
 PARASITICS_INPUTS = $(BUILD)/final/$(TOP).def $(SIGNOFF_CONFIG)
 VIEWS_INPUTS = $(BUILD)/final/$(TOP).odb constraints/func.sdc constraints/clocks.sdc constraints/interfaces.sdc \
@@ -77,7 +78,7 @@ VIEWS_COMMAND = for corner in slow typical fast; do \
 # It reads the layout that the sign-off configuration names, so it follows the default build folder.
 PARASITICS_COMMAND = signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
 
-.PHONY: synth floorplan place cts route eco slews_1 slews_2 eco_2 slews final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: synth floorplan place cts route eco slews_1 slews_2 eco_2 slews_3 slews final parasitics views ci-flow early check-floorplan check-floorplan-bad picture clean-flow
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
@@ -107,8 +108,11 @@ slews_2: slews_1
 eco_2: slews_2
 	$(call run_stage,eco_2,$(ECO_2_INPUTS),env FLOW_ECO_FROM=slews_2 FLOW_ECO_STAGE=eco_2 $(PNR_COMMAND) flow/eco.tcl,$(BUILD)/eco_2.odb)
 
-slews: eco_2
-	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=3 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
+slews_3: eco_2
+	$(call run_stage,slews_3,$(SLEWS_3_INPUTS),env FLOW_SLEWS_ROUND=3 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews_3.odb)
+
+slews: slews_3
+	$(call run_stage,slews,$(SLEWS_INPUTS),env FLOW_SLEWS_ROUND=4 $(PNR_COMMAND) flow/slews.tcl,$(BUILD)/slews.odb)
 
 final: slews
 	$(call run_stage,final,$(FINAL_INPUTS),$(PNR_COMMAND) flow/final.tcl,$(BUILD)/final/$(TOP).odb)

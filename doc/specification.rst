@@ -762,12 +762,18 @@ rules' values: the smaller cell adds a fraction of a delay cell, and more of
 it on the maximum rules. In run r58 engine 0's branch is an ``sg13g2_buf_4``
 and engine 1's an ``sg13g2_buf_8``. The offset is designed, so skew is judged over
 registers and not over SRAM clock pins. Read data is captured in a register
-beside the pins with no logic in between.
+beside the pins with no logic in between. Placement moves each such register
+to its pin after global placement, because the SRAM's clock to output takes
+5.6 ns of the cycle at slow and placement times the read with the mean lead,
+which a register on an early leaf does not get. Left to the placer, one read
+register of the slot buffer lay 430 um from its pin and set the block's
+worst setup at +0.230 ns at sign-off (run r102).
 
 ``clk_ring`` enters beside ``clk_core``. It has a root buffer beside its pin
-and a trunk of ``sg13g2_buf_16`` cells at most 650 um apart, 50 um south of
+and a trunk of ``sg13g2_buf_16`` cells at most 550 um apart, 50 um south of
 the pin's row and so clear of the ``clk_core`` spine, to the centroid of its
-51 registers, where the tree builder makes its leaf tree.
+52 registers, where the tree builder makes its leaf tree. Segments of 597 um
+gave 0.27 ns at the next cell's input on the maximum rules (run r103).
 
 Both trees are checked at slow on the kit's maximum rules in ``func`` and
 ``shift`` (latest register, skew, SRAM lead and every tree pin's slew against
@@ -864,7 +870,7 @@ Repairs on the maximum rules
     in release 1.2, with setup and hold repaired on the fitted values and,
     after routing, on the extraction that the sign-off's follows; the timing
     ECO also takes the hold delay off the crossings (below). The limit
-    is then met by a slew ECO in three rounds, each in a session of its own.
+    is then met by a slew ECO in four rounds, each in a session of its own.
     A round extracts the routed wires with the maximum rules and times the
     slow corner on them, and the fast corner on the sign-off-like
     extraction. It sizes the trees of buffers and inverters behind tie cells
@@ -877,7 +883,9 @@ Repairs on the maximum rules
     cost the sign-off's setup, most on the reset tree (from +0.284 to -0.004
     ns in run r82), so a second timing ECO on the sign-off-like extraction
     follows them, with 0.15 ns more in hand, and a third round takes the few
-    pins that it changed. Nets that a round adds are estimated at slow with
+    pins that it changed. A fourth round takes what the third round's routes
+    left, which was one net just over the limit in run r104, and does
+    nothing where none is left. Nets that a round adds are estimated at slow with
     the fitted values times 1.18 in resistance and 2.57 in capacitance, on
     the layers and for the placement estimate alike (2.26 on clock wires, as
     the tree is sized).

@@ -272,8 +272,9 @@ clock_estimate fitted
 flow_note "cts: $memory_delays memory delay cells"
 
 # Trunk of clk_ring
-# A root buffer beside the pin, and repeaters at most 650 um apart along the way to the centroid of its registers,
-# where the tree builder makes the leaf tree.
+# A root buffer beside the pin, and repeaters at most 550 um apart along the way to the centroid of its registers,
+# where the tree builder makes the leaf tree. Segments of 597 um gave 0.27 ns at the next repeater's input at slow on
+# the kit's maximum rules, against the clock limit of 0.25 ns, where 531 um gave less.
 set ring_net [[$block findBTerm clk_ring] getNet]
 set ring_loads {}
 foreach iterm [$ring_net getITerms] {
@@ -292,7 +293,7 @@ set ring_pin [[$block findBTerm clk_ring] getBBox]
 # The trunk runs 50 um south of the pin's row, clear of the clk_core spine.
 set ring_pin_y [expr {[flow_um [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2}]] - 50.0}]
 set ring_length [expr {$ring_x - 10.0 + abs($ring_y - $ring_pin_y)}]
-set ring_stages [expr {int(ceil($ring_length / 650.0))}]
+set ring_stages [expr {int(ceil($ring_length / 550.0))}]
 set ring_input $ring_net
 set ring_cells {}
 set ring_nets {}

@@ -95,7 +95,7 @@ proc flow_constrain {} {
 proc flow_open {stage {corners {slow fast}}} {
     flow_read_views $corners
     read_db [expr {$stage eq "final" ? "$::build_dir/final/$::design_top" : "$::build_dir/$stage"}].odb
-    if {[info exists ::env(FLOW_TREE_BUILT)] || $stage in {cts route eco slews_1 slews_2 eco_2 slews final}} {
+    if {[info exists ::env(FLOW_TREE_BUILT)] || $stage in {cts route eco slews_1 slews_2 eco_2 slews_3 slews final}} {
         set ::clock_tree_built 1
     }
     flow_set_rc

@@ -24,6 +24,28 @@ scan_stitch
 global_placement -timing_driven -incremental -density $density
 flow_note "place: timing-driven placement done"
 
+# Read registers at their memory pins
+# A memory's clock to output takes 5.6 ns of the 6.1 ns cycle at slow. Placement times the read with the tree's
+# mean lead, which a register on an early leaf does not get, so each register behind a data output is moved to
+# its pin here and legalized beside it, before its other loads can pull it away.
+set read_registers 0
+foreach memory [[ord::get_db_block] getInsts] {
+    if {![flow_is_macro $memory]} continue
+    foreach output [$memory getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set pin [$output getBBox]
+        foreach load [[$output getNet] getITerms] {
+            set register [$load getInst]
+            if {[$register getId] == [$memory getId] || ![[$register getMaster] isSequential]} continue
+            if {[[$load getMTerm] getName] ne "D"} continue
+            $register setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            incr read_registers
+        }
+    }
+}
+flow_note "place: $read_registers read registers moved to their memory pins"
+flow_figure place read_registers_at_pins $read_registers
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] lib.tcl]
 # The first round starts from the timing ECO. New routes leave a few pins over the limit, and a round cannot extract
 # its own routes and go on, as extraction drops the router's patches from the database, so a second round in a
 # session of its own repairs those. A second timing ECO then wins back the sign-off's setup, and a third round
-# repairs what that changed.
+# repairs what that changed. The third round's new routes can again leave a net just over the limit (7 pins at
+# 0.61 ns in run r104), so a fourth round takes those, and does nothing where none is left.
 set round $::env(FLOW_SLEWS_ROUND)
-set from [dict get {1 eco 2 slews_1 3 eco_2} $round]
-set stage [dict get {1 slews_1 2 slews_2 3 slews} $round]
+set from [dict get {1 eco 2 slews_1 3 eco_2 4 slews_3} $round]
+set stage [dict get {1 slews_1 2 slews_2 3 slews_3 4 slews} $round]
 flow_open $from
 read_sdc constraints/transition.sdc
 
