@@ -615,126 +615,14 @@ Metal1 rails. It leaves out the DRC, which takes about ten minutes on the
 overlap's 32,500 markers. The DRC part was seen to fail on release 1.0's
 layout, with 51 new markers in five rules (runs/r25_stack_edge.rst).
 
-ECO'd layout of release 1.4
----------------------------
+Release 1.4's ECO'd layout
+--------------------------
 
-Build release 1.4's layout with ``make functional-eco`` (specification,
-functional ECO of release 1.4), then give ``LAYOUT=eco`` to any check above.
-The checks then read ``build/eco/`` in place of ``build/flow/`` and work
-under ``build/checks_eco/``. ``make LAYOUT=eco equiv`` proves the ECO'd
-netlist against the patched synthesis and that against the patched RTL, with
-scan held off as before. ``check-four-state`` takes the RTL of the layout's
-file list, so on the ECO'd layout it runs the patched RTL. ``check-floorplan``
-reads the final DEF, because the ECO has no placement stage of its own.
-
-``make ci`` adds two targets for release 1.4. ``ci-function-eco`` runs the
-sign-off's function checks on the patched copy, beside the layout checks.
-``ci-eco`` runs the ECO stage with its own check, the equivalence proof, the
-scan shift and the slack on the kit's rules of the ECO'd layout. The ECO
-stage's check (``make LAYOUT=eco ci-flow``) reads the figures of the last
-slew round and fails on unconstrained endpoints, constraints that matched
-nothing, illegal macros, unconnected supplies, unrouted nets, router
-violations, antenna violations, negative setup at slow in ``func`` or
-negative hold at fast on the flow's extraction. A miss under a key of
-``signoff/pending`` is printed as open. It also prints the cells added and
-swept and the nets routed again.
-
-.. list-table:: Results on the ECO'd layout, run r94
-   :header-rows: 1
-   :widths: 28 44 28
-
-   * - check
-     - release 1.4
-     - release 1.3
-   * - ECO stage
-     - 0 router violations, 314 cells added, 15 start cells swept, 478 nets routed again
-     -
-   * - ``check-scan``
-     - chains 3 to 6 grew to 1,383, 1,390, 1,390 and 1,390 flops, and every chain traced and shifted intact
-     - intact (run r90)
-   * - ``check-four-state``
-     - the patched RTL and the ECO'd netlist equal beat for beat
-     - equal (run r90)
-   * - ``equiv``
-     - proved in both steps
-     - proved (run r90)
-   * - ``check-clocks``, slow
-     - latest register 1.995 ns, skew 0.277 ns
-     - 1.994 ns, 0.277 ns (run r90)
-   * - ``check-clocks-max``
-     - latest register 2.588 ns, skew 0.445 ns, worst clock pin 0.237 ns
-     - 2.563 ns, 0.424 ns, 0.233 ns (run r90)
-   * - ``check-slack-rules``
-     - setup -2.193 ns in ``func`` (open) and +0.212 ns in ``shift``, no pin over its limit, hold +0.124 ns at fast
-     - -2.185 ns, +0.212 ns, none, +0.124 ns (run r90)
-   * - ``check-views``
-     - within 0.74%
-     - within 0.73% (run r90)
-   * - ``check-abutment``
-     - met at slow and fast
-     - met (run r90)
-   * - ``check-outline``, ``check-stack``
-     - pass
-     - pass (run r90)
-
-``check-floorplan`` passed on the ECO'd layout too. Run r95 rebuilt this
-layout from a clean checkout byte for byte and repeated every figure above.
-Its sign-off read setup +0.364 ns at slow and hold +0.137 ns at fast, and
-passed the antenna, electrical and frozen checks (runs/r95_release_1_4.rst).
-
-The checks of the change are seen to fail on bad inputs as below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 42 30
-
-   * - check
-     - bad input
-     - outcome
-   * - ECO stage's check
-     - ``make LAYOUT=eco eco-check-bad``: a copy of the stage's figures with 3 router violations and setup at -0.010 ns
-     - fails on exactly those two items (seen)
-   * - ``make LAYOUT=eco equiv``
-     - ``make LAYOUT=eco eco-equiv-bad``: a copy of the ECO'd netlist whose register of header bit 43 in the record merge loads 0
-     - fails the proof of the layout against the patched synthesis with no answer (exit 2), as the release's ``equiv-bad`` does (seen, run r94)
-   * - ``flow/eco_patch.py``
-     - a changed netlist that lacks a register of the start netlist
-     - stops with ``registers of the start netlist gone from the changed one``, exit 1 (seen)
-   * - ``scripts/eco_source.sh``
-     - a patch that does not apply
-     - stops with its rejects, exit 1 (seen)
-   * - ``scripts/bench_run``
-     - ``+test=exponent_limit``
-     - fails, while ``+test=exponent_deep`` passes (seen)
-   * - ``make LAYOUT=eco check-exponent-limit``
-     - the listed miss itself
-     - prints ``OPEN`` while ``bench_exponent_limit`` is in ``signoff/pending``, and fails without that row
-
-The ECO took several trials in run r94, and the stage as committed holds the
-fixes below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - problem
-     - figure
-     - fix
-   * - The first version copied every FIFO entry's mux, 1,992 gates, and their routes detoured.
-     - setup -1.97 ns on the flow's extraction
-     - Old nets that equal a changed net with the new registers at 0 are handed to the changed logic, which brought the copy to 82 gates (78 in the final stage).
-   * - Moving an old net's loads to a weak new driver.
-     - setup -2.84 ns on the maximum rules
-     - A buffer of the same drive strength at the old driver's place drives the old net, which keeps its loads and wires.
-   * - New wires beside release 1.3's raised one net from 0.029 to 0.053 pF on the maximum rules.
-     - 133 pins over the limit
-     - Two slew rounds on the routed wires, with buffers alone.
-   * - Seven new registers on one clock leaf.
-     - clock pin 0.248 ns
-     - Each new register sits beside its leaf's buffer, and a leaf takes it only with fewer than 8 sinks.
-   * - A new net beside a clock leaf, when the new registers were spread over more leaves.
-     - an engine's gated registers 26 ps later
-     - No spacing rule. Twice the spacing for the new nets cost more in detours than it saved and was dropped, and the registers sit beside their leaves' buffers.
+Release 1.4 was a functional ECO on release 1.3's final database, and its
+checks ran with ``LAYOUT=eco``, with the ECO stage's own check and
+``eco-equiv-bad`` and ``eco-check-bad`` as its bad inputs (runs r94 and r95,
+runs/r94_functional_eco.rst). Release 1.5 lays the block out afresh with the
+change in its sources, so those targets run only at commit ``ddd2d92``.
 
 Layout checked
 --------------
