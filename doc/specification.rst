@@ -748,15 +748,17 @@ pins, and drives the pins over one net.
 
 The lead of an SRAM is then the part of its tap's leaf tree below the branch
 point, less the branch. Most of both is wire, so the lead grows with the
-extraction about as the leaf tree does, by 10 to 20% from the sign-off's
-parasitics to the maximum rules, and a lead of 0.64 to 0.75 ns on the first
-stays within 0.9 ns on the second. The flow hangs a group on the root
-buffer's input where its lead on the sign-off's values falls short of 0.64
-ns, and puts ``sg13g2_buf_4`` delay cells (about 0.13 ns each) in front of a
+extraction about as the leaf tree does, by 10 to 30% from the sign-off's
+parasitics to the maximum rules (the engine groups by about 0.2 ns in runs
+r104 to r106), so the lead on the first must stay near the low end of its
+window. The flow hangs a group on the root buffer's input where its lead on
+the sign-off's values falls short of 0.62 ns, and puts ``sg13g2_buf_4`` delay cells (about 0.13 ns each) in front of a
 branch buffer, beside it, while its lead is over 0.82 ns on those values or
-over 0.85 ns on the maximum rules' values and stays at 0.64 ns or more on
-both. A group that is over the aim with too little room for a delay cell
-steps its branch buffer down a size instead, to ``sg13g2_buf_8`` and then
+over 0.85 ns on the maximum rules' values and stays at 0.62 ns or more on
+both, and a pair of ``sg13g2_inv_4`` (about 0.07 ns) where a delay cell
+does not fit. The sign-off's extraction read every group's lead 0.008 to
+0.057 ns above the estimate that set it (run r104). A group that is over
+the aim with too little room for a delay cell or a pair steps its branch buffer down a size instead, to ``sg13g2_buf_8`` and then
 ``sg13g2_buf_4``, while its SRAM clock pins keep 0.20 ns on the maximum
 rules' values: the smaller cell adds a fraction of a delay cell, and more of
 it on the maximum rules. In run r58 engine 0's branch is an ``sg13g2_buf_4``
@@ -772,7 +774,7 @@ worst setup at +0.230 ns at sign-off (run r102).
 ``clk_ring`` enters beside ``clk_core``. It has a root buffer beside its pin
 and a trunk of ``sg13g2_buf_16`` cells at most 550 um apart, 50 um south of
 the pin's row and so clear of the ``clk_core`` spine, to the centroid of its
-52 registers, where the tree builder makes its leaf tree. Segments of 597 um
+53 registers, where the tree builder makes its leaf tree. Segments of 597 um
 gave 0.27 ns at the next cell's input on the maximum rules (run r103).
 
 Both trees are checked at slow on the kit's maximum rules in ``func`` and
@@ -885,7 +887,16 @@ Repairs on the maximum rules
     follows them, with 0.15 ns more in hand, and a third round takes the few
     pins that it changed. A fourth round takes what the third round's routes
     left, which was one net just over the limit in run r104, and does
-    nothing where none is left. Nets that a round adds are estimated at slow with
+    nothing where none is left. It also finishes the clock on the routed
+    wires: each clock cell whose net has a pin over 0.24 ns on the maximum
+    rules steps up one size where it stands (15 register clock pins were at
+    0.254 ns in run r104), and each memory group whose lead on the maximum
+    rules is over 0.87 ns takes a pair of ``sg13g2_inv_4`` (about 0.07 ns)
+    or an ``sg13g2_buf_4`` (about 0.13 ns) in front of its branch buffer,
+    while its lead on the sign-off-like extraction stays at 0.62 ns or more.
+    The tree's estimates read the slot groups' lead on the maximum rules 0.06
+    to 0.13 ns short of the routed wires (0.916 ns at slot SRAMs 2 and 3 in
+    run r106). Nets that a round adds are estimated at slow with
     the fitted values times 1.18 in resistance and 2.57 in capacitance, on
     the layers and for the placement estimate alike (2.26 on clock wires, as
     the tree is sized).

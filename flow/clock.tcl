@@ -200,7 +200,7 @@ proc clock_delay_before {inst cell name} {
     lassign [$inst getLocation] x y
     set buffer [clock_buffer $name $cell [expr {$x - [flow_dbu 10.0]}] $y $net]
     $input disconnect
-    $input connect [[$buffer findITerm X] getNet]
+    $input connect [[$buffer findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]] getNet]
     return $buffer
 }
 

@@ -199,11 +199,17 @@ clock_estimate fitted
 
 # Balance the memory clocks against the registers
 # Delay cells go in front of each branch's buffer, beside it, while its lead is over the aim on either set of
-# wire values. Their short wires keep that part of the lead the same on both extractions.
+# wire values. Their short wires keep that part of the lead the same on both extractions. A group with room for
+# less than a delay cell takes a pair of inverters, about half of one. The engine groups lead by about 0.2 ns
+# more on the maximum rules than on the fit, so with delay cells alone engine 1 kept 0.705 ns on the fit and read
+# 0.941 ns on the maximum rules after routing, against 0.9 ns (run r105). The sign-off's extraction read every
+# group's lead 0.008 to 0.057 ns above the fit that set it there, so the aim keeps 0.02 ns above the window.
 set lead_window {0.6 0.9}
-set lead_aim {0.64 0.82}
+set lead_aim {0.62 0.82}
 set memory_delay_cell sg13g2_buf_4
 set memory_delay_step 0.13
+set memory_pair_cell sg13g2_inv_4
+set memory_pair_step 0.07
 set memory_delays 0
 set memory_branch_smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
 proc memory_leads {kind} {
@@ -244,6 +250,14 @@ for {set round 0} {$round <= 6} {incr round} {
             incr memory_delays
             lappend trunk_cells [clock_delay_before $branch $memory_delay_cell memory_clock_${group}_delay_$memory_delays]
             set changed 1
+        }
+        if {$count <= 0 && $over > 0 && $room >= $memory_pair_step} {
+            incr memory_delays
+            set first [clock_delay_before $branch $memory_pair_cell memory_clock_${group}_pair_${memory_delays}_a]
+            lappend trunk_cells $first [clock_delay_before $first $memory_pair_cell memory_clock_${group}_pair_${memory_delays}_b]
+            flow_note "cts: memory group $group takes a pair of inverters"
+            set changed 1
+            continue
         }
         # A group over the aim with too little room for a delay cell steps its branch buffer down a size, while
         # the memory clock pins keep their edges within the repair aim on the maximum rules. The smaller cell adds a

@@ -1,6 +1,7 @@
 # Dowitcher slew ECO on the routed design
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 # Rounds
 # The first round starts from the timing ECO. New routes leave a few pins over the limit, and a round cannot extract
@@ -18,7 +19,60 @@ read_sdc constraints/transition.sdc
 # Both extractions come from the routed wires of the stage before, so every net has parasitics of the layout that
 # opens here.
 flow_read_spef $build_dir/$from.spef
+
+# Memory clock leads on the routed wires, in the last round
+# The tree balances each memory group on estimates, which read the slot groups' lead on the maximum rules 0.06 to
+# 0.13 ns short of the routed wires (slot SRAMs 2 and 3 at 0.916 ns against 0.9 ns in run r106). Here each group is
+# timed on both extractions of the routed wires, and a group over the aim on the maximum rules takes a pair of
+# inverters (about 0.07 ns) or a delay cell (about 0.13 ns) in front of its branch buffer, while its lead on the
+# sign-off-like extraction keeps the lower aim.
+set memory_cells 0
+if {$round == 4} {
+    set lead_groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^memory_clock_([a-z]+_[0-9]+)_buffer$} [$inst getName] -> group]} continue
+        set pins {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend pins $iterm }
+        }
+        dict set lead_groups $group [list $inst $pins]
+    }
+    set mean [dict get [clock_insertion clk_core slow] mean]
+    set fitted_leads {}
+    dict for {group item} $lead_groups {
+        dict set fitted_leads $group [clock_lead [lindex $item 1] $mean slow]
+    }
+}
 read_spef -corner slow $build_dir/${from}_max.spef
+if {$round == 4} {
+    set lead_aim {0.62 0.87}
+    set mean [dict get [clock_insertion clk_core slow] mean]
+    dict for {group item} $lead_groups {
+        lassign $item branch pins
+        set fitted [tcl::mathfunc::min {*}[dict get $fitted_leads $group]]
+        set maximum [tcl::mathfunc::max {*}[clock_lead $pins $mean slow]]
+        flow_note [format "%s: memory group %s leads by %.3f ns on the sign-off-like extraction and %.3f ns on the maximum rules" \
+            $stage $group $fitted $maximum]
+        set over [expr {$maximum - [lindex $lead_aim 1]}]
+        set room [expr {$fitted - [lindex $lead_aim 0]}]
+        if {$over <= 0} continue
+        # The tree's cells are dont_touch, so the branch is opened for its new input and closed again with the new cells.
+        set added {}
+        $branch setDoNotTouch 0
+        if {$over > 0.07 && $room >= 0.13} {
+            lappend added [clock_delay_before $branch sg13g2_buf_4 memory_clock_${group}_routed_delay]
+        } elseif {$room >= 0.07} {
+            lappend added [clock_delay_before $branch sg13g2_inv_4 memory_clock_${group}_routed_pair_a]
+            lappend added [clock_delay_before [lindex $added 0] sg13g2_inv_4 memory_clock_${group}_routed_pair_b]
+        } else {
+            flow_note "$stage: memory group $group has no room for a delay"
+        }
+        foreach inst [concat $branch $added] { $inst setDoNotTouch 1 }
+        incr memory_cells [llength $added]
+        if {[llength $added]} { flow_note "$stage: memory group $group delayed on the routed wires" }
+    }
+}
+flow_figure $stage memory_cells_added $memory_cells
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/${stage}_start.electrical.txt
 set slews [sta::max_slew_violation_count]
 flow_figure $stage start_slew_violations $slews
@@ -87,12 +141,23 @@ foreach net [[ord::get_db_block] getNets] {
 set clock_cells [lsort -unique $clock_cells]
 flow_note "$stage: [llength $clock_cells] cells on clock nets held in place"
 
+# Clock cells on the routed wires, in the last round
+# The tree's edge repairs work on estimates and on the global routes, and detailed routing can take a leaf past
+# the clock limit on the maximum rules (15 register clock pins at 0.254 ns in run r104). Each clock cell whose net
+# has a pin over the aim on this extraction steps up one size where it stands.
+set clock_sized 0
+if {$round == 4} {
+    set clock_sized [clock_repair_slews [expr {$clock_slew_limit - 0.01}]]
+}
+flow_figure $stage clock_cells_sized $clock_sized
+flow_note "$stage: $clock_sized clock cells sized up"
+
 # Repair the slews and then the hold that the stronger cells take
 # The repair keeps 5% of each limit in hand for the detours of the new routes, which left 133 pins up to 0.66 ns
 # with none kept (run r73); the second round takes the rest.
 set slew_repair_margin 5
 # Hold repair may break setup on the maximum rules, since the sign-off's setup at slow has the room.
-if {$slews || [llength $tie_buffers]} {
+if {$slews || [llength $tie_buffers] || $clock_sized || $memory_cells} {
     remove_fillers
     global_route -start_incremental
     foreach {inst size} $tie_buffers {
