@@ -100,3 +100,8 @@ r98,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a 
 r99,n/a,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --only rtl of the ECO's configuration on the working build's ECO'd layout (DEF a2e51227) to try the tool row again with the same sign-off 1.6d: 5575 of 20809 registers reported as differing as in r95; 467 s
 r100,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of 2f1999e with HOME unset after a CI run had stopped on a full disk: passed in 22 min 45 s; both layouts byte for byte as r95; build 20 GB at the end
 r101,111622,slews,0.299,0.00,0.134,24,0,2425190,2614.08 x 1742.58,.ci/run from a clean checkout of 4e29f25 (CI asks for 25 GB free) with HOME unset: passed in 21 min 32 s; both layouts byte for byte as r95; build 20 GB at the end
+r102,n/a,slews,0.242,0.00,0.126,n/a,0,n/a,2614.08 x 1742.58,first layout of release 1.5's sources (first ring port mend) in the working tree; sign-off --only slack: setup +0.230 ns on a slot SRAM read register 430 um from its pin; maximum rules func -1.853 ns; 0 pins over
+r103,n/a,slews,0.398,0.00,0.129,n/a,0,n/a,2614.08 x 1742.58,read registers moved to their memory pins; sign-off --only slack: setup +0.391 ns; maximum rules func -2.150 ns; one ring trunk clock pin at 0.27 ns on the maximum rules
+r104,111026,slews,0.286,0.00,0.128,n/a,0,n/a,2614.08 x 1742.58,ring trunk repeaters at most 550 um apart and a fourth slew round; sign-off --only slack before the fourth round: setup +0.330 ns; after it maximum rules func -2.046 ns and 0 pins over; final DEF 784053bd7df2
+r105,111026,checks,0.286,0.00,0.128,n/a,0,n/a,2614.08 x 1742.58,make signoff --record from a clean checkout of a320ff3 with HOME unset: r104's layout byte for byte (DEF 784053bd7df2); stopped at check-clocks-max with engine 1's SRAM lead 0.941 ns on the maximum rules (limit 0.9)
+r106,n/a,slews,0.309,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,inverter pairs for the memory groups in the tree and on the routed wires and clock cells sized in the fourth slew round; sign-off --only slack: setup +0.328 ns; memory lead 0.754 to 0.831 ns and 0 pins over on the maximum rules; func -2.122 ns; final DEF 776f1a7ce8c1
