@@ -627,16 +627,42 @@ change in its sources, so those targets run only at commit ``ddd2d92``.
 Layout checked
 --------------
 
-Each table names the run of its figures. The layout of release 1.3 is that
-of run r89 (commit ``1d3b311``), which the release runs rebuild. Its final
-netlist's SHA-256 begins ``d7998f1a9bbf``, the database's ``ae9feadbfd19``,
-the DEF's ``8a199e458001`` and the scan report's ``43bbb1aad018``. Release
-1.3 was first signed off on run r83's layout (commit ``efbfd74``: netlist
-``fcfe48ecbc9e``, DEF ``3333f870082f``), before the first timing ECO moved
-the crossings' loads ahead of the ring port's hold cells. The
+Each table above names the run of its figures; they describe earlier
+layouts and show how each check reads. Release 1.5's layout is that of run
+r106 (commit ``08b60b5``), which run r107 rebuilt from a clean checkout and
+passed every check above on (runs/r102_release_1_5_layout.rst). Its final
+netlist's SHA-256 begins ``d88d09494c42``, the database's ``e37a40b1852f``,
+the DEF's ``776f1a7ce8c1`` and the scan report's ``a6f72f1c40e0``.
+
+.. list-table:: Results on release 1.5's layout, run r107
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - ``check-scan``
+     - 16 chains traced and shifted intact: chains 0 to 13 of 1,384 flops, chain 14 of 1,385, chain 15 of 53 on ``clk_ring``
+   * - ``check-four-state``
+     - RTL and netlist pass, with equal record beats
+   * - ``equiv``
+     - proved in both steps
+   * - ``check-clocks``, slow
+     - latest register 2.022 ns, skew 0.263 ns, SRAM lead 0.641 to 0.689 ns, worst tree pin 0.198 ns
+   * - ``check-clocks-max``
+     - latest register 2.562 ns, skew 0.416 ns, SRAM lead 0.754 to 0.831 ns, worst clock pin 0.236 ns
+   * - ``check-slack-rules``
+     - setup -2.122 ns in ``func`` (open) and +0.119 ns in ``shift``, no pin over its limit, hold +0.100 ns at fast
+   * - ``check-views``
+     - within 0.34% at every corner
+   * - ``check-abutment``
+     - least setup 1.946 ns at slow, least hold 0.487 ns at fast
+   * - ``check-outline``, ``check-stack``, ``check-floorplan``
+     - pass
+
+The layouts of release 1.3 (run r89, DEF ``8a199e458001``) and of release
+1.4 (run r94, DEF ``a2e512273edc``) are built at commit ``ddd2d92``. The
 outline and stack checks were also run on release 1.0's layout, where both
-fail (runs/r25_stack_edge.rst). The figures of release 1.4's ECO'd layout
-are those of run r94 (ECO'd layout of release 1.4, above).
+fail (runs/r25_stack_edge.rst).
 
 What is not checked
 -------------------
@@ -649,12 +675,8 @@ What is not checked
 * The four-state run tracks one slot with both cells enabled at one
   configuration. Configurations with fewer cells, other codes and later slots
   are left to the testbench, which runs in two states.
-* Setup at slow on the kit's maximum rules is not met in ``func`` on either
+* Setup at slow on the kit's maximum rules is not met in ``func`` on any
   release's layout; it is listed in ``signoff/pending``. The abutment check
   times the links between two copies from the views of the sign-off's
   extraction only, so the links on the maximum rules are not timed.
-* The ECO's matching and its equivalence proof hold ``scan_en`` at 0, so the
-  scan links of the new registers rest on the scan shift simulation.
-* No check traces each new register's clock pin back through the tree on its
-  own. The clock checks on both extractions and the sign-off's equivalence
-  of clocks judge the leaves that the ECO chose.
+

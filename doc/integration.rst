@@ -107,55 +107,54 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 1.980 ns of setup at slow
+and the specification's uncertainty, leave at least 1.946 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.486 ns of hold at fast (the record data and the scan chains), run r90. A
-copy's clock pin may therefore arrive up to 0.48 ns before or after its
-neighbour's: lateness eats the hold margin of the links into the later copy
-and the setup margin of the links out of it, and 0.486 ns is the smaller of
-the two. The links are timed on the views of the sign-off's extraction only,
+0.487 ns of hold at fast (the scan chains), run r107. A copy's clock pin may
+therefore arrive up to 0.48 ns before or after its neighbour's: lateness eats
+the hold margin of the links into the later copy and the setup margin of the
+links out of it, and 0.487 ns is the smaller of the two. The links are timed on the views of the sign-off's extraction only,
 not on the kit's maximum rules.
 
 The block's clock tree is an H-tree to 16 taps, with the SRAM clock pins
 0.6 to 0.9 ns ahead of the registers (specification, clock distribution). It
 meets the specification's clock limits both on the sign-off's parasitics and
 at slow on the kit's maximum extraction rules, so a chip that times the block
-with those rules sees the latest register at 2.563 ns and 0.424 ns of skew
-(``make check-clocks-max``, run r90). From release 1.3 its data paths also
-switch within the 0.6 ns transition limit on those rules, and hold at fast on
-the kit's least rules is +0.124 ns. Setup at slow on the maximum rules is
-met in ``shift`` (+0.212 ns) but not in ``func``, where the RLS engines'
-arithmetic reads -2.185 ns (``make check-slack-rules``, run r89), so time the
-block's setup with the sign-off's extraction or its models. Release 1.4's
-ECO adds 24 registers on leaves of the tree. On its layout the maximum rules
-give the latest register at 2.588 ns, 0.445 ns of skew and 0.237 ns at the
-worst clock pin, setup -2.193 ns in ``func`` and +0.212 ns in ``shift``, and
-hold at fast on the least rules +0.124 ns (run r94).
+with those rules sees the latest register at 2.562 ns, 0.416 ns of skew, the
+SRAMs 0.754 to 0.831 ns ahead and 0.236 ns at the worst clock pin (``make
+check-clocks-max``, run r107). Its data paths also switch within the 0.6 ns
+transition limit on those rules, and hold at fast on the kit's least rules
+is +0.100 ns. Setup at slow on the maximum rules is met in ``shift``
+(+0.119 ns) but not in ``func``, where the RLS engines' arithmetic reads
+-2.122 ns (``make check-slack-rules``, run r107), so time the block's setup
+with the sign-off's extraction or its models.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
 that of the SRAM clock pins, which lead the registers on purpose, and the
-largest that of the latest register. The views of run r90 match the routed
-block within 0.73% (``make check-views``), and those of release 1.4's layout
-within 0.74% (run r95). The clock check, which reads the same parasitics and
-adds the 5% late derate and the constraints' input driver at the clock port,
-puts the latest register at 1.994 ns at slow, 0.190 ns after the model.
+largest that of the latest register. The views of run r107 match the routed
+block within 0.34% (``make check-views``). The clock check, which reads the
+same parasitics and adds the 5% late derate and the constraints' input
+driver at the clock port, puts the latest register at 2.022 ns at slow.
 
-.. list-table:: Clock latency of release 1.3's models (run r90), in ns
+.. list-table:: Clock latency of release 1.5's models (run r107), in ns
    :header-rows: 1
 
    * - corner
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 0.934 to 1.804
-     - 1.041 to 1.105
+     - 0.982 to 1.831
+     - 1.557 to 1.632
    * - typical
-     - 0.666 to 1.214
-     - 0.686 to 0.729
+     - 0.703 to 1.227
+     - 1.005 to 1.054
    * - fast
-     - 0.507 to 0.895
-     - 0.492 to 0.516
+     - 0.535 to 0.892
+     - 0.701 to 0.733
+
+The ring clock arrives about 0.5 ns later than in release 1.3, because its
+trunk is 200 um longer and has one more repeater (specification, clock
+distribution).
 
 Programming
 -----------
@@ -190,11 +189,11 @@ the release of the copy that made the record.
    * - release 1.3
      - 0
      - 0
-   * - release 1.4
+   * - release 1.4 or 1.5
      - eP, -128 to 127
      - 0
 
-A copy of either release passes the records of the copy below unchanged, so
+A copy of any release passes the records of the copy below unchanged, so
 in a mixed column each record keeps the bits that its own copy wrote. Because
 0 is a legal value of eP, the record alone does not tell you the release. Your
 chip must know the release of each copy, and it finds the copy of a record by
@@ -202,26 +201,27 @@ the carrier select in bits 17:16, since each copy tracks its own carrier. Do
 not take the 0 of a release 1.3 copy for eP = 0. In every bench run eP
 stayed between -17 and -9 (run r94).
 
-Layouts of release 1.3 and 1.4
-------------------------------
+Layout
+------
 
-``make final`` builds release 1.3's layout in ``build/flow``. ``make
-functional-eco`` builds release 1.4's in ``build/eco``, as an ECO on release
-1.3's final database, which it builds first where needed (specification,
-functional ECO of release 1.4). Give ``LAYOUT=eco`` to ``make views``, ``make
-handoff`` or any layout check to point it at the ECO'd layout.
+``make final`` builds release 1.5's layout in ``build/flow``, and ``make
+signoff RUN=name`` builds it from a clean checkout, runs the project's
+checks, builds the hand-off folder and runs the sign-off. Release 1.4's
+layout, an ECO on release 1.3's, and release 1.3's own are built by commit
+``ddd2d92`` (``make final`` and ``make functional-eco`` there).
 
-``make signoff RUN=name`` builds and checks both layouts, runs the sign-off
-configuration of each and builds the hand-off folder from the ECO'd layout.
-``SIGNOFF_LAYOUTS`` chooses the configurations that run (``release``,
-``eco`` or both, the default).
+A release 1.4 copy differs from a release 1.5 copy at its ports in three
+ways: it can label a slot's records with a carrier changed just after the
+marker that handed the slot over, a ring reset alone can make it repeat the
+last ring write, and after a ring reset released in the middle of a frame it
+can take the rest of the ring stream out of step.
 
 Hand-off views
 --------------
 
 ``make handoff RUN=name`` builds the folder ``build/handoff`` from the final
-layout of the build that ``LAYOUT`` names. ``make signoff`` builds it from
-the ECO'd layout, after the project's checks and before the sign-off.
+layout. ``make signoff`` builds it after the project's checks and before the
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ the ECO'd layout, after the project's checks and before the sign-off.
    * - pin order
      - ``dowitcher_pins.tsv``, generated by ``scripts/pin_order.py`` from the LEF
    * - sign-off configuration
-     - ``dowitcher.toml`` and ``dowitcher.limits.toml`` of release 1.3's layout, and from the ECO'd layout also ``dowitcher_eco.toml`` and ``dowitcher_eco.limits.toml``
+     - ``dowitcher.toml`` and ``dowitcher.limits.toml``
    * - manifest
      - ``MANIFEST``: the run, the commit and whether the work tree was clean, the date, and each file's size and SHA-256
 
@@ -261,70 +261,65 @@ fills the die. The models carry no noise or power figures.
 Known weaknesses
 ----------------
 
-The weaknesses below stand in release 1.4. Each figure names its run and the
-release of its layout.
+The weaknesses below stand in release 1.5. Each figure names its run.
 
 - Setup at slow on the kit's maximum rules is not met in ``func``. It reads
-  -2.185 ns on release 1.3's layout (run r90) and -2.193 ns on release 1.4's
-  (run r94), on the RLS engines' arithmetic (``cycle`` to ``left``). The
-  kit's least to maximum rules read 2.27 to 2.88 times the sign-off's typical
-  wire capacitance (run r68), so they differ from the sign-off's extraction
-  in calibration and not only by corner. Repairing setup on the maximum
-  rules at every step reached -0.739 ns at 68.4% utilization and broke the
-  clock's latency limit (run r69). Only a pipeline stage in the frozen RTL
-  could close these paths, so time the block's ``func`` setup with the
-  sign-off's extraction or the hand-off models. The miss is listed in
-  ``signoff/pending``.
+  -2.122 ns on release 1.5's layout (run r107), on the RLS engines'
+  arithmetic (``cycle`` to ``left``), against -2.185 ns on release 1.3's
+  (run r90). The kit's least to maximum rules read 2.27 to 2.88 times the
+  sign-off's typical wire capacitance (run r68), so they differ from the
+  sign-off's extraction in calibration and not only by corner. Repairing
+  setup on the maximum rules at every step reached -0.739 ns at 68.4%
+  utilization and broke the clock's latency limit (run r69). Only a pipeline
+  stage in the engines could close these paths, so time the block's
+  ``func`` setup with the sign-off's extraction or the hand-off models. The
+  miss is listed in ``signoff/pending``.
 - No testbench run drives eP to -128 or 127, so the hold of ns at those
   limits is not seen at the ports. The run that asks for it
   (``+test=exponent_limit``) fails and is listed in ``signoff/pending`` as
-  ``bench_exponent_limit``, and ``make LAYOUT=eco check-exponent-limit``
-  prints it as open. P stays positive definite, so the hold rule keeps its
-  diagonal below 2^14 at EP0 and eP never rises above -9, and one field's
-  regressor energy bounds its fall. A search of the model over 12,000
-  stimuli, with hill-climbs both ways, found nothing outside -17 to -9 (run
-  r94), and the testbench may only drive the block's ports.
+  ``bench_exponent_limit``, and ``make check-exponent-limit`` prints it as
+  open. P stays positive definite, so the hold rule keeps its diagonal below
+  2^14 at EP0 and eP never rises above -9, and one field's regressor energy
+  bounds its fall. A search of the model over 12,000 stimuli, with
+  hill-climbs both ways, found nothing outside -17 to -9 (run r94), and the
+  testbench may only drive the block's ports.
 - A record alone does not tell you the release of its copy, because 0 is a
-  legal eP (records, above). The review of the change asked for a flag bit
-  (design review, functional ECO of release 1.4), which was not added,
-  because the requirement keeps bits 63:48 at 0.
-- Release 1.4's ECO stage repairs no setup. The 16 reset pins of the
-  engines' new registers join nets of the reset tree behind frozen drivers,
-  and only the slew rounds may buffer them. On the sign-off's parasitics the
-  ECO'd layout gives setup +0.364 ns and hold +0.137 ns (run r95), against
-  +0.370 ns and +0.134 ns on release 1.3's layout (run r90).
-- The engine SRAMs lead by up to 0.866 ns on the maximum rules against the
-  0.9 ns limit, and the latest register is at 2.563 ns against 2.7 ns (run
-  r90). On release 1.4's layout the latest register is at 2.588 ns and the
-  skew 0.445 ns, 5 ps inside the aim of 0.45 ns (run r94). Every placement
-  that held the data limit ahead of the tree broke one of these limits (runs
-  r79 to r81), so the data repairs must stay behind routing.
-- In a trial of the ECO that spread the new registers over more leaves, a
-  new net beside a clock leaf delayed an engine's gated registers by 26 ps
-  (run r94). The final stage places each new register beside its leaf's
-  buffer, but the new nets keep no extra spacing from clock wires, because a
-  rule of twice the spacing cost more in detours than it saved.
+  legal eP (records, above). A flag bit was not added, because the
+  requirement keeps bits 63:48 at 0.
+- The layout's sign-off setup depends on where placement leaves a few
+  registers. Four layouts of nearly the same netlist read +0.230, +0.391,
+  +0.330 and +0.328 ns (runs r102 to r106), and the first of them had a read
+  register 430 um from its SRAM, which the flow now prevents. Release 1.5
+  keeps +0.328 ns against the aim of +0.30 ns.
+- The SRAMs lead by 0.641 to 0.689 ns on the sign-off's parasitics (run
+  r107), near the bottom of the 0.6 to 0.9 ns window, because on the
+  maximum rules the same SRAMs lead by 0.754 to 0.831 ns: the engine groups
+  gain about 0.2 ns between the two extractions, and the window leaves
+  little room on either side. The tree's estimates read the slot groups up
+  to 0.13 ns short of the routed wires, so the last slew round sets their
+  final delay on the routed wires.
+- The engine SRAMs' read paths set the block's worst setup at sign-off
+  (+0.328 ns, run r107): an SRAM's clock to output takes 5.6 ns of the
+  6.1 ns cycle at slow.
 - The 700 um wire bound is derived but not held, and no electrical repair
   runs after placement, after the tree or on the global routes. Each of these
   moved the clock past a limit on the maximum rules or the block past its
-  area (runs r70 to r81). On release 1.3's layout 504 routed nets carry more
-  than 700 um of wire, 182 of them behind an ``sg13g2_buf_4`` or weaker, each
-  within the transition limit on the maximum rules (run r89). The ECO's new
-  nets from the engines to the record merge are held to the transition limit
-  by its slew rounds, not to the bound.
+  area (runs r70 to r81). The routed nets' lengths were counted on release
+  1.3's layout (504 nets over 700 um, run r89) and not again on release
+  1.5's; each net is held to the transition limit on the maximum rules.
 - The timer holds nets behind tie cells constant, so ``make
   check-slack-rules`` does not see them. The slew ECO sizes their cells from
   the slow Liberty by load, and the sign-off's electrical check judges them
-  on its own parasitics. The ECO stage gives each of its 8 new registers
-  without a reset a tie cell of its own, but the repair merged six of these
-  into neighbouring tie cells (run r94).
-- The skew at slow on the sign-off's parasitics is 0.277 ns, 23 ps inside
-  the aim of 0.3 ns (``make check-clocks``, run r90, and on the ECO'd layout
-  in run r95).
+  on its own parasitics.
 - The ECO that moves loads ahead of hold cells handles chains behind a
-  register only. One chain behind a gate (``_101666_``) also feeds registers
-  of both clocks. Its crossing is within the +0.212 ns that the maximum rules
-  leave, but it keeps its delay.
+  register only, so a chain behind a gate that feeds registers of both
+  clocks keeps its delay. Release 1.3's layout had one, within the
+  crossing's bound (run r89); release 1.5's was not searched for one, and
+  its crossings meet their bound at sign-off.
+- The ring reset crossing is checked in zero-delay simulation of the two
+  units (``make check-ring-crossing``). A ring reset that falls at the edge
+  completing a frame was worked through edge by edge in the review of the
+  mend (design review, F1), not simulated with the cells' delays.
 - The links between two abutted copies are timed from the views of the
   sign-off's extraction only, not on the maximum rules.
 - The stack check runs the kit's main DRC deck alone over the shared edge,
