@@ -19,7 +19,7 @@ check-ring-crossing:
 	@echo "check-ring-crossing: log in $(CHECK_BUILD)/ring_crossing/run.log"
 	@status=0; $(CHECK_RTL_SIM) --top ring_crossing_tb $(RING_CROSSING_FILES) > $(CHECK_BUILD)/ring_crossing/run.log 2>&1 \
 	    || status=$$?; \
-	grep -c '^skew.* ok$$' $(CHECK_BUILD)/ring_crossing/run.log | sed 's/^/check-ring-crossing: points without a write: /'; \
+	grep -c ' ok$$' $(CHECK_BUILD)/ring_crossing/run.log | sed 's/^/check-ring-crossing: points that passed: /'; \
 	grep 'WROTE' $(CHECK_BUILD)/ring_crossing/run.log || true; \
 	if [ $$status -ne 0 ] || [ "$$(grep '^CROSSING ' $(CHECK_BUILD)/ring_crossing/run.log | tail -n 1)" != "CROSSING PASS" ]; then \
 	    tail -n 3 $(CHECK_BUILD)/ring_crossing/run.log; echo "check-ring-crossing: FAIL"; exit 1; \
