@@ -1,6 +1,125 @@
 Dowitcher-CE releases
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 is the sixth hand-off of Dowitcher-CE. It mends two faults of
+release 1.4 and lays the block out afresh, with release 1.4's exponent field
+now in the sources themselves.
+
+What changed:
+
+- A carrier change performed on the second edge after a closing marker no
+  longer relabels the slot. ``slot_buffer`` registers the carrier select that
+  its hand-over decision used (``handover_carrier``), and the sequencer takes
+  the slot's carrier from it, one edge after the decision instead of two. The
+  commit and the slot count were checked for the same fault and need no change
+  (design review, F3).
+- A ring reset alone no longer performs a write. The ring port's toggle flag
+  keeps its value through a ring reset and is cleared only while the core is
+  in reset, through the port's synchronizer of the core reset, so no skew
+  between the flag's and the reset's crossings matters. The end of a frame is
+  registered without a reset and the held frame comes from registers without
+  one, so a reset at the completing edge gives the frame whole or not at all
+  (review finding F1). The port arms only after it has seen the frame signal
+  low following a ring reset, so the rest of a cut frame is never taken
+  (review finding F2, also in release 1.4).
+- The bench's carrier run sweeps a carrier change over the marker that hands
+  a page over, at three ring phases, and ``tb/ring_crossing_tb.sv`` (``make
+  check-ring-crossing``, in CI) runs the two units with the ring's crossings
+  up to 20 ns apart, a stream of frames across a ring reset and frames cut by
+  a reset. Both failed on release 1.4's RTL.
+- The interface guide and specification answer nine points on which a reader
+  had to guess, among them the bit order of the code bytes, the ring windows
+  at a core reset, what a core reset does to records on the ports, and the
+  schedule's bounds.
+- The layout comes from the block's own flow, with four changes: the
+  registers behind SRAM data outputs are placed at their pins, the ring
+  clock's repeaters are at most 550 um apart, the memory groups take a pair
+  of inverters where a delay cell is too much, and a fourth slew round
+  finishes the clock leaves and the memory leads on the routed wires
+  (runs/r102_release_1_5_layout.rst).
+- Release 1.4's ECO files (``eco/``, ``eco.mk``, ``flow/eco_patch.py``,
+  ``flow/functional_eco*.tcl``, ``signoff/dowitcher_eco.toml``) stay in the
+  tree outside the build and CI, and run at commit ``ddd2d92``.
+
+What was run
+~~~~~~~~~~~~
+
+Runs r102 to r106 were the layout trials in the working tree, and run r105
+the first release run, which stopped at the memory clock lead on the
+maximum rules (runs/r102_release_1_5_layout.rst). Run r107, ``make signoff RUN=r107 SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``08b60b5`` with ``HOME`` unset, rebuilt run r106's layout
+byte for byte (DEF ``776f1a7ce8c1``), passed every project check and gave
+SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 107 minutes. The
+``rtl`` check, a tool fault on release 1.4's ECO'd layout, passes here.
+``--release`` was not run. Run r108, ``.ci/run`` from a clean checkout of
+``bcffd36``, passed in 30 min 11 s while run r107's sign-off ran beside it
+(runs/r107_release_1_5.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (r94, r95)
+     - release 1.5 (r106, r107)
+   * - sign-off
+     - 29 passed, ``rtl`` failed as a tool fault (r95 ``--record``)
+     - SIGNOFF PASS, 29 passed (r107 ``--record``)
+   * - setup slack at slow, hold slack at fast (sign-off)
+     - +0.364 ns, +0.137 ns
+     - +0.328 ns, +0.128 ns
+   * - setup at slow on the maximum rules (func, shift), hold at fast on the least
+     - -2.193 ns, +0.212 ns, +0.124 ns
+     - -2.122 ns, +0.119 ns, +0.100 ns
+   * - pins over 0.6 ns at slow on the maximum rules
+     - 0
+     - 0
+   * - latest register, skew at slow, sign-off's parasitics
+     - 1.995 ns, 0.277 ns
+     - 2.022 ns, 0.263 ns
+   * - latest register, skew, SRAM lead, clock slew at slow, maximum rules
+     - 2.588 ns, 0.445 ns, 0.815 to 0.867 ns, 0.237 ns
+     - 2.562 ns, 0.416 ns, 0.754 to 0.831 ns, 0.236 ns
+   * - power on the workload, clock trees
+     - 157.4 mW (+0.16%), 27.0 mW
+     - 161.0 mW (+2.5%, open), 27.9 mW
+   * - static drop, worst rail
+     - 0.051%
+     - 0.067%
+   * - cell area
+     - 2,429,810 um2
+     - 2,470,670 um2
+   * - two abutted copies: least setup at slow, least hold at fast
+     - 1.980 ns, 0.486 ns
+     - 1.946 ns, 0.487 ns
+   * - models against the routed block
+     - within 0.74%
+     - within 0.34%
+   * - mutants caught, all and control
+     - 29 of 30, 16 of 20
+     - 29 of 30, 16 of 20
+   * - throughput (bench_slot_cycles)
+     - 95,317
+     - 95,317
+   * - CI from a clean checkout
+     - 21 min 46 s (r96), 21 min 32 s (r101)
+     - 30 min 11 s beside a sign-off run (r108)
+
+Open
+~~~~
+
+- Power on the workload, 161.0 mW, 2.5% over release 1.3's 157.1 mW where
+  release 1.4's aim was 1% (``power_release_aim``). The fresh layout has
+  1.9% more cell area and 2.9% more wire; the cause was not analysed further.
+- Setup at slow on the kit's maximum rules in ``func``, -2.122 ns
+  (``slack_rules_setup_func``), on the RLS engines' arithmetic as before.
+- The bench run that drives eP to a limit of its range
+  (``bench_exponent_limit``): no port stimulus takes eP outside -17 to -9.
+
+The weaknesses are in the integration notes (known weaknesses).
+
 Release 1.4
 -----------
 
@@ -9,7 +128,7 @@ matrix exponent eP in bits 47:40 of every own record's header (interface
 guide, records; specification, exponent in the record header), so that the
 host can see a cell whose inverse-correlation matrix runs towards the edge of
 its exponent range. The change is made as a functional ECO on release 1.3's
-routed block (specification, functional ECO of release 1.4). Release 1.3's
+routed block (specification, releases and the functional ECO). Release 1.3's
 RTL, model, testbench and flow scripts stay as they are, and make still
 builds its layout byte for byte (final DEF ``8a199e458001``); release 1.4's
 changes are the patches in ``eco/``.
