@@ -55,8 +55,9 @@ byte for byte (DEF ``776f1a7ce8c1``), passed every project check and gave
 SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 107 minutes. The
 ``rtl`` check, a tool fault on release 1.4's ECO'd layout, passes here.
 ``--release`` was not run. Run r108, ``.ci/run`` from a clean checkout of
-``bcffd36``, passed in 30 min 11 s while run r107's sign-off ran beside it
-(runs/r107_release_1_5.rst).
+``bcffd36``, passed in 30 min 11 s while run r107's sign-off ran beside it, and run r109
+from a clean checkout of ``6569327`` passed in 24 min 22 s on its own, both
+with the layout byte for byte (runs/r107_release_1_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +106,7 @@ SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 107 minutes. The
      - 95,317
    * - CI from a clean checkout
      - 21 min 46 s (r96), 21 min 32 s (r101)
-     - 30 min 11 s beside a sign-off run (r108)
+     - 24 min 22 s (r109), 30 min 11 s beside a sign-off run (r108)
 
 Open
 ~~~~

@@ -1,5 +1,5 @@
-Runs r107 and r108: release 1.5 from a clean checkout
-=====================================================
+Runs r107 to r109: release 1.5 from a clean checkout
+====================================================
 
 ``make signoff RUN=r107 SIGNOFF_FLAGS=--record`` ran in a clean checkout of
 commit ``08b60b5``, started with ``HOME`` unset, on cores 0 to 7 with 8
@@ -67,3 +67,9 @@ Run r108 was ``.ci/run`` from a clean checkout of commit ``bcffd36`` with
 ``HOME`` unset, started while run r107's sign-off was still in its DRC and
 mutant checks. It passed in 1,811 s (30 min 11 s), with the layout byte for
 byte as r107's and ``check-ring-crossing`` passing on all its points.
+
+Run r109 was ``.ci/run`` from a clean checkout of commit ``6569327``, the
+release's commit before these records, with ``HOME`` unset and nothing else
+running. It passed in 1,462 s (24 min 22 s), again with the layout byte for
+byte (DEF ``776f1a7ce8c1``) and ``check-ring-crossing: points that passed:
+102``.

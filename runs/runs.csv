@@ -107,3 +107,4 @@ r105,111026,checks,0.286,0.00,0.128,n/a,0,n/a,2614.08 x 1742.58,make signoff --r
 r106,n/a,slews,0.309,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,inverter pairs for the memory groups in the tree and on the routed wires and clock cells sized in the fourth slew round; sign-off --only slack: setup +0.328 ns; memory lead 0.754 to 0.831 ns and 0 pins over on the maximum rules; func -2.122 ns; final DEF 776f1a7ce8c1
 r107,111020,signoff,0.328,0.00,0.128,n/a,0,2470670,2614.08 x 1742.58,make signoff --record from a clean checkout of 08b60b5 with HOME unset: r106's layout byte for byte (DEF 776f1a7ce8c1); every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules; power 161.0 mW (2.5% over release 1.3); runs/signoff.csv rewritten; 107 min
 r108,111020,slews,0.309,0.00,0.127,n/a,0,2470670,2614.08 x 1742.58,.ci/run from a clean checkout of bcffd36 with HOME unset beside r107's sign-off: passed in 30 min 11 s; r107's layout byte for byte
+r109,111020,slews,0.309,0.00,0.127,n/a,0,2470670,2614.08 x 1742.58,.ci/run from a clean checkout of 6569327 with HOME unset: passed in 24 min 22 s; r107's layout byte for byte

@@ -29,14 +29,14 @@ clean checkout).
 | maximum and least rules (release aims) | setup at least 0, hold at least +0.05 ns | func -2.122 ns (open), shift +0.119 ns, hold +0.100 ns | r107 |
 | clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.022, 0.263 ns (check-clocks); 2.562, 0.416 ns on the maximum rules | r107 |
 | clock transition, SRAM lead | 0.25 ns; 0.6 to 0.9 ns | 0.198 ns, 0.641 to 0.689 ns; 0.236 ns, 0.754 to 0.831 ns on the maximum rules | r107 |
-| ring reset and carrier mends | no write from a ring reset alone; a slot's records carry its page's carrier | check-ring-crossing 102 of 102 points; bench carrier sweep 33 of 33 points | r107, r108 |
+| ring reset and carrier mends | no write from a ring reset alone; a slot's records carry its page's carrier | check-ring-crossing 102 of 102 points; bench carrier sweep 33 of 33 points | r107, r109 |
 | equivalence | proved | equiv 6 of 6; make equiv proves the netlist against the RTL | r107 |
 | function | coverage 90%; mutants 26 of 30, 14 of 20 | bench 16 of 16; coverage 99.7% of lines; mutants 29 of 30, 16 of 20 | r107 |
 | power on the workload | within 1% of release 1.3's 157.1 mW | 161.0 mW, 2.5% over (open, power_release_aim) | r107 |
 | IR drop, DRC, LVS | 3%; no marker | 0.067%; DRC and LVS pass | r107 |
 | models, abutment | within 5%; least hold at fast 0.3 ns | within 0.34%; least hold 0.487 ns | r107 |
 | outline, stack, floorplan, scan, four states | pass | pass | r107 |
-| CI | green, under 30 minutes | `.ci/run` from a clean checkout of bcffd36 in 30 min 11 s, HOME unset, run beside the sign-off of r107 | r108 |
+| CI | green, under 30 minutes | `.ci/run` from a clean checkout of 6569327 in 24 min 22 s, HOME unset (30 min 11 s in r108, beside a sign-off run) | r109 |
 
 Each release's figures and history are in doc/release.rst.
 
