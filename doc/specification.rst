@@ -63,10 +63,12 @@ the steps below, all cells in lockstep.
 
 The remaining 6,912 cycles or more are margin. The sequencer streams the
 enabled engines one after the other and then goes on, so the window is
-shorter than 128 cycles. At the north port, symbols leave 2,097 cycles apart
-at ``CELLS`` = 2 and 2,143 at ``CELLS`` = 4, the first record of field 2
-leaves 51,251 or 54,713 cycles after the hand-over, and ``slot_cycles`` is
-95,317 or 99,791. Every pipeline stage that is added to
+shorter than 128 cycles. With every cell enabled and the north port free,
+the symbols of a field leave the north port 2,097 cycles apart at ``CELLS`` =
+2 and 2,143 at ``CELLS`` = 4, the last two of each field one cycle sooner, the
+first record of field 2 leaves 51,251 or 54,713 cycles after the hand-over,
+and ``slot_cycles`` is 95,317 or 99,791. Fewer enabled cells shorten the
+window. Every pipeline stage that is added to
 the update loop costs 352 cycles a slot, so the update loop is held to 256
 cycles.
 
