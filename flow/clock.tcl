@@ -482,8 +482,15 @@ proc clock_size_by_slack {clock aim target budget {passes 3}} {
 }
 
 # Put delay cells in front of each leaf cell whose earliest flip-flop is more than the aim ahead of the latest
-# flip-flop of the clock, as far as its latest flip-flop allows
-proc clock_trim_early {clock corner aim cell step} {
+# flip-flop of the clock, as far as its latest flip-flop allows, and share them higher up the tree where they can
+# Each leaf cell (a buffer or inverter that drives flip-flops alone) needs as many cells as bring its earliest
+# flip-flop within the aim, two at most, as long as its latest flip-flop stays 20 ps inside the latest of the
+# clock. The tree's buffers and inverters are then taken from the top down: one whose clock reaches only leaf cells
+# that all still need a cell takes the least of their needs in front of itself, and each of those leaves needs that
+# many fewer. Every leaf so gets the cells that it needs, and a branch whose leaves all need them takes them once.
+# A cell in front of a larger buffer delays its branch by more or less than the step, so a second call with
+# shared 0 times the tree again and trims the leaf cells alone.
+proc clock_trim_early {clock corner aim cell step {shared 1}} {
     set leaves {}
     set latest 0.0
     foreach net [[ord::get_db_block] getNets] {
@@ -511,14 +518,73 @@ proc clock_trim_early {clock corner aim cell step} {
         set latest [expr {max($latest, [tcl::mathfunc::max {*}$mids])}]
     }
     set bound [expr {$latest - $aim}]
-    set count 0
+    set need {}
     foreach leaf $leaves {
         lassign $leaf driver early late
+        dict set need [$driver getName] 0
         if {$early >= $bound} continue
-        set cells [expr {min(int(ceil(($bound - $early) / $step)), int(floor(($latest - 0.02 - $late) / $step)), 2)}]
-        for {set index 1} {$index <= $cells} {incr index} {
-            clock_delay_before $driver $cell "[[$driver findITerm A] getNet]_trim_[incr count]"
+        dict set need [$driver getName] \
+            [expr {max(0, min(int(ceil(($bound - $early) / $step)), int(floor(($latest - 0.02 - $late) / $step)), 2))}]
+    }
+    # The tree's buffers and inverters with their depth and the leaf cells below them; a cell whose clock also
+    # reaches a flip-flop that no leaf cell drives, or any other cell, is passed over
+    set nodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        if {[dict exists $need [$inst getName]]} {
+            set below [list [$inst getName]]
+        } elseif {!$shared} {
+            continue
+        } else {
+            set below {}
+            set other 0
+            set stack [list $inst]
+            while {[llength $stack] && !$other} {
+                set node [lindex $stack end]
+                set stack [lrange $stack 0 end-1]
+                set master [[$node getMaster] getName]
+                set output [$node findITerm [expr {[string match *inv* $master] ? "Y" : ([string match *gcp* $master] ? "GCLK" : "X")}]]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                foreach iterm [[$output getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[dict exists $need [$load getName]]} {
+                        lappend below [$load getName]
+                    } elseif {[regexp {^sg13g2_(buf|inv|slgcp)} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                        lappend stack $load
+                    } else {
+                        set other 1
+                    }
+                }
+            }
+            if {$other || ![llength $below]} continue
         }
+        set depth 0
+        set up $inst
+        while {$depth < 64} {
+            set input [$up findITerm [expr {[string match *gcp* [[$up getMaster] getName]] ? "CLK" : "A"}]]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set driver ""
+            foreach iterm [[$input getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|slgcp)} [[$driver getMaster] getName]]} break
+            set up $driver
+            incr depth
+        }
+        lappend nodes [list $inst $depth $below]
+    }
+    set count 0
+    foreach entry [lsort -integer -index 1 $nodes] {
+        lassign $entry inst depth below
+        set cells 2
+        foreach name $below { set cells [expr {min($cells, [dict get $need $name])}] }
+        if {$cells < 1} continue
+        for {set index 1} {$index <= $cells} {incr index} {
+            clock_delay_before $inst $cell "[[$inst findITerm A] getNet]_trim_[incr count]"
+        }
+        foreach name $below { dict set need $name [expr {[dict get $need $name] - $cells}] }
     }
     return $count
 }

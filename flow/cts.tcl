@@ -117,6 +117,21 @@ clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $fanout_limit -ma
 flow_note "cts: [clock_size_leaves $leaf_cells] leaf cells of the tap trees sized down"
 set ::clock_tree_built 1
 detailed_placement
+
+# Repair clock edges on the maximum rules' values before the taps are balanced
+# A leaf cell sized down over a long net clocks its registers late. Taken as it stands, such a leaf would set the
+# taps' balance and the power sizing's latency target for the whole clock, and the edge repair below would then
+# size it up again and leave the other registers late and spread. On release 1.5's placement one leaf of eight
+# registers on 0.19 pF read 0.31 ns of slew and clocked them 0.10 ns after every other register, and the power
+# sizing's target rose from 2.793 to 2.888 ns (runs r106 and r111).
+set tree_slew_aim [expr {$clock_slew_limit - 0.05}]
+for {set round 1} {$round <= 3} {incr round} {
+    clock_estimate maximum
+    set count [clock_repair_slews $tree_slew_aim]
+    flow_note "cts: round $round of the edge repair before the balance sized up $count clock cells"
+    if {!$count} break
+    detailed_placement
+}
 clock_estimate fitted
 flow_constrain
 
@@ -338,7 +353,6 @@ detailed_placement
 
 # Repair clock edges on the maximum rules' values
 # The aim keeps 50 ps below the transition limit for the difference between the estimate and the extraction.
-set tree_slew_aim [expr {$clock_slew_limit - 0.05}]
 for {set round 1} {$round <= 3} {incr round} {
     clock_estimate maximum
     set count [clock_repair_slews $tree_slew_aim]
@@ -349,13 +363,20 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # Trim the earliest leaves
 # Delay cells go in front of the leaf cells whose flip-flops are the earliest, so that the register clocks lie
-# within the aim at slow on the flow's values, which read about 12% below the sign-off's spread.
+# within the aim at slow on the flow's values, which read about 12% below the sign-off's spread. A branch whose
+# leaves all need a cell takes it once, in front of its highest such cell: in front of each leaf, release 1.5's
+# first layout took 789 cells, most of them below the engines' and the record merge's clock gates, and they cost
+# 1.69 mW on the workload (run r110). The second call times the tree again and trims the leaves alone.
 set trim_aim 0.21
 set trim_cell sg13g2_buf_2
 set trim_step 0.14
 clock_estimate fitted
 set trims [clock_trim_early clk_core slow $trim_aim $trim_cell $trim_step]
-flow_note "cts: $trims delay cells in front of the earliest leaves"
+flow_note "cts: $trims delay cells in front of the earliest leaves and their branches"
+detailed_placement
+clock_estimate fitted
+set trims [clock_trim_early clk_core slow $trim_aim $trim_cell $trim_step 0]
+flow_note "cts: $trims delay cells in front of the earliest leaves, timed again"
 detailed_placement
 clock_estimate fitted
 set_dont_touch [get_cells [lmap cell [concat $trunk_cells $ring_cells [dict values $memory_roots]] { $cell getName }]]
