@@ -629,12 +629,12 @@ Layout checked
 
 Each table above names the run of its figures; they describe earlier
 layouts and show how each check reads. Release 1.5's layout is that of run
-r106 (commit ``08b60b5``), which run r107 rebuilt from a clean checkout and
-passed every check above on (runs/r102_release_1_5_layout.rst). Its final
-netlist's SHA-256 begins ``d88d09494c42``, the database's ``e37a40b1852f``,
-the DEF's ``776f1a7ce8c1`` and the scan report's ``a6f72f1c40e0``.
+r115 (commit ``861fdf1``), which run r118 rebuilt from a clean checkout and
+passed every check above on (runs/r110_release_1_5_power.rst). Its final
+netlist's SHA-256 begins ``b20e2c0b233b``, the database's ``1ed5b56f2ce1``,
+the DEF's ``caa37381c389`` and the scan report's ``a6f72f1c40e0``.
 
-.. list-table:: Results on release 1.5's layout, run r107
+.. list-table:: Results on release 1.5's layout, run r118
    :header-rows: 1
    :widths: 30 70
 
@@ -647,15 +647,15 @@ the DEF's ``776f1a7ce8c1`` and the scan report's ``a6f72f1c40e0``.
    * - ``equiv``
      - proved in both steps
    * - ``check-clocks``, slow
-     - latest register 2.022 ns, skew 0.263 ns, SRAM lead 0.641 to 0.689 ns, worst tree pin 0.198 ns
+     - latest register 2.025 ns, skew 0.265 ns, SRAM lead 0.650 to 0.691 ns, worst tree pin 0.198 ns
    * - ``check-clocks-max``
-     - latest register 2.562 ns, skew 0.416 ns, SRAM lead 0.754 to 0.831 ns, worst clock pin 0.236 ns
+     - latest register 2.594 ns, skew 0.452 ns, SRAM lead 0.789 to 0.845 ns, worst clock pin 0.238 ns
    * - ``check-slack-rules``
-     - setup -2.122 ns in ``func`` (open) and +0.119 ns in ``shift``, no pin over its limit, hold +0.100 ns at fast
+     - setup -2.048 ns in ``func`` (open) and +0.020 ns in ``shift``, no pin over its limit, hold +0.108 ns at fast
    * - ``check-views``
-     - within 0.34% at every corner
+     - within 0.23% at every corner
    * - ``check-abutment``
-     - least setup 1.946 ns at slow, least hold 0.487 ns at fast
+     - least setup 2.186 ns at slow, least hold 0.476 ns at fast
    * - ``check-outline``, ``check-stack``, ``check-floorplan``
      - pass
 

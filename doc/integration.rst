@@ -107,50 +107,52 @@ models carry no input driver of their own, so set the drivers of your nets as
 usual.
 
 Two abutted copies timed from the models, with both clock pins on one edge
-and the specification's uncertainty, leave at least 1.946 ns of setup at slow
+and the specification's uncertainty, leave at least 2.186 ns of setup at slow
 (``s_rec_tready`` of the upper copy into ``m_rec_tready`` of the lower) and
-0.487 ns of hold at fast (the scan chains), run r107. A copy's clock pin may
-therefore arrive up to 0.48 ns before or after its neighbour's: lateness eats
+0.476 ns of hold at fast (the scan chains), run r118. A copy's clock pin may
+therefore arrive up to 0.47 ns before or after its neighbour's: lateness eats
 the hold margin of the links into the later copy and the setup margin of the
-links out of it, and 0.487 ns is the smaller of the two. The links are timed on the views of the sign-off's extraction only,
+links out of it, and 0.476 ns is the smaller of the two. The links are timed on the views of the sign-off's extraction only,
 not on the kit's maximum rules.
 
 The block's clock tree is an H-tree to 16 taps, with the SRAM clock pins
 0.6 to 0.9 ns ahead of the registers (specification, clock distribution). It
 meets the specification's clock limits both on the sign-off's parasitics and
 at slow on the kit's maximum extraction rules, so a chip that times the block
-with those rules sees the latest register at 2.562 ns, 0.416 ns of skew, the
-SRAMs 0.754 to 0.831 ns ahead and 0.236 ns at the worst clock pin (``make
-check-clocks-max``, run r107). Its data paths also switch within the 0.6 ns
+with those rules sees the latest register at 2.594 ns, 0.452 ns of skew, the
+SRAMs 0.789 to 0.845 ns ahead and 0.238 ns at the worst clock pin (``make
+check-clocks-max``, run r118). Its data paths also switch within the 0.6 ns
 transition limit on those rules, and hold at fast on the kit's least rules
-is +0.100 ns. Setup at slow on the maximum rules is met in ``shift``
-(+0.119 ns) but not in ``func``, where the RLS engines' arithmetic reads
--2.122 ns (``make check-slack-rules``, run r107), so time the block's setup
+is +0.108 ns. Setup at slow on the maximum rules is met in ``shift``
+(+0.020 ns) but not in ``func``, where the midamble estimator's unload path
+reads -2.048 ns and the RLS engines' arithmetic -1.833 ns (``make
+check-slack-rules``, run r118), so time the block's setup
 with the sign-off's extraction or its models.
 
 The clock latency of each model, given as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, is below. The least figure is
 that of the SRAM clock pins, which lead the registers on purpose, and the
-largest that of the latest register. The views of run r107 match the routed
-block within 0.34% (``make check-views``). The clock check, which reads the
-same parasitics and adds the 5% late derate and the constraints' input
-driver at the clock port, puts the latest register at 2.022 ns at slow.
+largest that of the latest register, each the lesser or greater of rise and
+fall. The views of run r118 match the routed block within 0.23% (``make
+check-views``). The clock check, which reads the same parasitics and adds the
+5% late derate and the constraints' input driver at the clock port, puts the
+latest register at 2.025 ns at slow.
 
-.. list-table:: Clock latency of release 1.5's models (run r107), in ns
+.. list-table:: Clock latency of release 1.5's models (run r118), in ns
    :header-rows: 1
 
    * - corner
      - clk_core, SRAM clock pins to the latest register
      - clk_ring
    * - slow
-     - 0.982 to 1.831
-     - 1.557 to 1.632
+     - 0.986 to 1.835
+     - 1.530 to 1.626
    * - typical
-     - 0.703 to 1.227
-     - 1.005 to 1.054
+     - 0.696 to 1.241
+     - 1.000 to 1.058
    * - fast
-     - 0.535 to 0.892
-     - 0.701 to 0.733
+     - 0.528 to 0.908
+     - 0.692 to 0.732
 
 The ring clock arrives about 0.5 ns later than in release 1.3, because its
 trunk is 200 um longer and has one more repeater (specification, clock
@@ -264,14 +266,15 @@ Known weaknesses
 The weaknesses below stand in release 1.5. Each figure names its run.
 
 - Setup at slow on the kit's maximum rules is not met in ``func``. It reads
-  -2.122 ns on release 1.5's layout (run r107), on the RLS engines'
-  arithmetic (``cycle`` to ``left``), against -2.185 ns on release 1.3's
-  (run r90). The kit's least to maximum rules read 2.27 to 2.88 times the
+  -2.048 ns on release 1.5's layout (run r118), on the midamble estimator's
+  unload path (``unload_index`` to ``seed_data``), with the RLS engines'
+  arithmetic (``cycle`` to ``left``) next at -1.833 ns, against -2.185 ns on
+  release 1.3's (run r90). In ``shift`` it is met by +0.020 ns only. The kit's least to maximum rules read 2.27 to 2.88 times the
   sign-off's typical wire capacitance (run r68), so they differ from the
   sign-off's extraction in calibration and not only by corner. Repairing
   setup on the maximum rules at every step reached -0.739 ns at 68.4%
-  utilization and broke the clock's latency limit (run r69). Only a pipeline
-  stage in the engines could close these paths, so time the block's
+  utilization and broke the clock's latency limit (run r69). Only pipeline
+  stages could close these paths, so time the block's
   ``func`` setup with the sign-off's extraction or the hand-off models. The
   miss is listed in ``signoff/pending``.
 - No testbench run drives eP to -128 or 127, so the hold of ns at those
@@ -287,19 +290,30 @@ The weaknesses below stand in release 1.5. Each figure names its run.
   legal eP (records, above). A flag bit was not added, because the
   requirement keeps bits 63:48 at 0.
 - The layout's sign-off setup depends on where placement leaves a few
-  registers. Four layouts of nearly the same netlist read +0.230, +0.391,
-  +0.330 and +0.328 ns (runs r102 to r106), and the first of them had a read
-  register 430 um from its SRAM, which the flow now prevents. Release 1.5
-  keeps +0.328 ns against the aim of +0.30 ns.
-- The SRAMs lead by 0.641 to 0.689 ns on the sign-off's parasitics (run
-  r107), near the bottom of the 0.6 to 0.9 ns window, because on the
-  maximum rules the same SRAMs lead by 0.754 to 0.831 ns: the engine groups
+  registers and on small changes to the clock tree. Layouts of nearly the
+  same netlist read from +0.137 to +0.391 ns (runs r102 to r116), and the first
+  of them had a read register 430 um from its SRAM, which the flow now
+  prevents. Release 1.5 keeps +0.308 ns against the aim of +0.30 ns.
+- Power on the workload is 159.63 mW (run r118), 1.6% over release 1.3's
+  157.1 mW against release 1.4's aim of 1% (``power_release_aim``). The
+  first timing ECO's buffering step and the slew repair buffers on switching
+  nets cost about 2 mW over release 1.4's layout, and the layouts that went
+  without that step missed the setup aim (runs/r110_release_1_5_power.rst).
+- Skew on the kit's maximum rules is 0.452 ns (run r118): within the 0.6 ns
+  limit, but 2 ps over the specification's release aim of 0.45 ns, where
+  release 1.5's first layout read 0.416 ns (run r107). The shared leaf trim
+  leaves the tree's spread on the flow's values as before (0.229 ns against
+  0.242 ns after the tree, runs r115 and r106), but the routed tree reads
+  wider on the maximum rules.
+- The SRAMs lead by 0.650 to 0.691 ns on the sign-off's parasitics (run
+  r118), near the bottom of the 0.6 to 0.9 ns window, because on the
+  maximum rules the same SRAMs lead by 0.789 to 0.845 ns: the engine groups
   gain about 0.2 ns between the two extractions, and the window leaves
   little room on either side. The tree's estimates read the slot groups up
   to 0.13 ns short of the routed wires, so the last slew round sets their
   final delay on the routed wires.
 - The engine SRAMs' read paths set the block's worst setup at sign-off
-  (+0.328 ns, run r107): an SRAM's clock to output takes 5.6 ns of the
+  (+0.308 ns, run r118): an SRAM's clock to output takes 5.6 ns of the
   6.1 ns cycle at slow.
 - The 700 um wire bound is derived but not held, and no electrical repair
   runs after placement, after the tree or on the global routes. Each of these

@@ -34,12 +34,15 @@ What changed:
   had to guess, among them the bit order of the code bytes, the ring windows
   at a core reset, what a core reset does to records on the ports, and the
   schedule's bounds.
-- The layout comes from the block's own flow, with four changes: the
+- The layout comes from the block's own flow, with six changes: the
   registers behind SRAM data outputs are placed at their pins, the ring
   clock's repeaters are at most 550 um apart, the memory groups take a pair
   of inverters where a delay cell is too much, and a fourth slew round
   finishes the clock leaves and the memory leads on the routed wires
-  (runs/r102_release_1_5_layout.rst).
+  (runs/r102_release_1_5_layout.rst). The leaf trim shares its delay cells
+  on the branches whose leaves all need them, and the clock's edge repair
+  runs once before the tap balance as well, which together take 1.37 mW off
+  the workload's power (runs/r110_release_1_5_power.rst).
 - Release 1.4's ECO files (``eco/``, ``eco.mk``, ``flow/eco_patch.py``,
   ``flow/functional_eco*.tcl``, ``signoff/dowitcher_eco.toml``) stay in the
   tree outside the build and CI, and run at commit ``ddd2d92``.
@@ -49,15 +52,14 @@ What was run
 
 Runs r102 to r106 were the layout trials in the working tree, and run r105
 the first release run, which stopped at the memory clock lead on the
-maximum rules (runs/r102_release_1_5_layout.rst). Run r107, ``make signoff RUN=r107 SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit ``08b60b5`` with ``HOME`` unset, rebuilt run r106's layout
-byte for byte (DEF ``776f1a7ce8c1``), passed every project check and gave
-SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 107 minutes. The
-``rtl`` check, a tool fault on release 1.4's ECO'd layout, passes here.
-``--release`` was not run. Run r108, ``.ci/run`` from a clean checkout of
-``bcffd36``, passed in 30 min 11 s while run r107's sign-off ran beside it, and run r109
-from a clean checkout of ``6569327`` passed in 24 min 22 s on its own, both
-with the layout byte for byte (runs/r107_release_1_5.rst).
+maximum rules (runs/r102_release_1_5_layout.rst). That layout gave 161.0 mW
+on the workload (run r107). Runs r110 to r117 found where the power went and
+tried five changes to the flow (runs/r110_release_1_5_power.rst); run r115's
+is kept. Run r118, ``make signoff RUN=r118 SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit ``861fdf1`` with ``HOME`` unset, rebuilt run r115's
+layout byte for byte (DEF ``caa37381c389``), passed every project check and
+gave @@R118@@. @@R119@@ Run r120, ``.ci/run`` from a clean checkout of
+``861fdf1``, @@R120@@.
 
 .. list-table::
    :header-rows: 1

@@ -627,14 +627,14 @@ Longest leaf tree net
      - ``sg13g2_slgcp_1``, one copy for each tap region that holds the gate's registers
      - beside the root buffer of its gated subtree, so that the weak gate drives a few microns of wire
    * - leaf trim
-     - ``sg13g2_buf_2``, about 0.14 ns each at slow, one or two
-     - in front of each leaf cell whose earliest register is more than 0.21 ns ahead of the latest register at slow on the flow's values, as far as the leaf's own latest register allows
+     - ``sg13g2_buf_2``, about 0.14 ns each at slow, one or two for each leaf cell whose earliest register is more than 0.21 ns ahead of the latest register at slow on the flow's values, as far as the leaf's own latest register allows
+     - in front of the highest buffer or inverter whose leaf cells all need them, once for the branch; the tree is then timed again, and a leaf that still needs a cell takes it in front of itself
    * - power sizing
      - one size down at a time (``sg13g2_buf_16`` to ``_8``, ``_4``, ``_2``; ``sg13g2_inv_16`` to ``_8``, ``_4``, ``_2``)
      - after the tap balance, for each cell of the builder's trees, leaves first, while at slow on the maximum rules' values every pin on its output keeps 0.18 ns, the registers below it stay within the clock's latest register plus 0.02 ns, and no register gathers more than 0.05 ns of wire sensitivity (see below)
    * - edge repair
      - one size up
-     - for each clock cell whose net has a pin over 0.20 ns at slow on the maximum rules' values, in up to three rounds. The aim keeps 50 ps below the limit for the difference between the estimate and the extraction.
+     - for each clock cell whose net has a pin over 0.20 ns at slow on the maximum rules' values, in up to three rounds, before the tap balance and again after the power sizing. The aim keeps 50 ps below the limit for the difference between the estimate and the extraction. The first repair keeps a leaf that is slow over a long net from setting the balance and the power sizing's latency target.
    * - edge repair on the global routes
      - one size up
      - for each clock cell whose net has a pin over 0.22 ns at slow on the maximum rules' values on the global routes, in up to three rounds, before detailed routing. Placement estimates miss the routes' detours, under which a sized-down cell loses its edge.
@@ -684,7 +684,10 @@ that the SRAM lead and the skew read much the same on either extraction. Run
 r53b, without that budget, saved 8 mW but moved the engine groups' lead by
 0.24 ns between the extractions, against 0.15 ns before, and out of its
 window. With it the trees take 26.9 mW of the block's 154.3 mW in the
-sign-off's power check (run r59).
+sign-off's power check (run r59). A leaf trim cell costs about 2 uW on the
+workload, so the trim shares its cells on the branches whose leaves all need
+them: one in front of each early leaf, release 1.5's layout took 789 of
+them and 1.69 mW (run r110), and shared, 479 and 0.87 mW (run r115).
 
 Insertion delay is spent as follows at slow. The limit is 2.7 ns on both
 extractions, and the release aims at 2.5 ns on the sign-off's parasitics.

@@ -108,3 +108,13 @@ r106,n/a,slews,0.309,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,inverter pairs for t
 r107,111020,signoff,0.328,0.00,0.128,n/a,0,2470670,2614.08 x 1742.58,make signoff --record from a clean checkout of 08b60b5 with HOME unset: r106's layout byte for byte (DEF 776f1a7ce8c1); every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules; power 161.0 mW (2.5% over release 1.3); runs/signoff.csv rewritten; 107 min
 r108,111020,slews,0.309,0.00,0.127,n/a,0,2470670,2614.08 x 1742.58,.ci/run from a clean checkout of bcffd36 with HOME unset beside r107's sign-off: passed in 30 min 11 s; r107's layout byte for byte
 r109,111020,slews,0.309,0.00,0.127,n/a,0,2470670,2614.08 x 1742.58,.ci/run from a clean checkout of 6569327 with HOME unset: passed in 24 min 22 s; r107's layout byte for byte
+r110,111020,signoff,n/a,n/a,n/a,n/a,n/a,n/a,2614.08 x 1742.58,signoff run --only power again on release 1.4's layout (157.36 mW) and on run r106's layout (161.00 mW) with the per-instance file summed by flow step: leaf trim 80 to 789 cells (+1.38 mW); setup repair buffers +1.23 mW; slew repair buffers +1.15 mW (runs/r110_release_1_5_power.rst)
+r111,111020,slews,0.221,0.00,0.109,n/a,0,n/a,2614.08 x 1742.58,edge repair on the maximum rules' values before the tap balance: power sizing target 2.793 ns (2.888 in r106); 827 trim cells; maximum rules func -2.012 ns; power 160.98 mW
+r112,111020,slews,0.268,0.00,0.129,n/a,0,n/a,2614.08 x 1742.58,r111 and the first timing ECO by few cells (no buffering step): power 160.20 mW; maximum rules func -2.317 ns
+r113,111020,slews,0.056,0.00,0.128,n/a,0,n/a,2614.08 x 1742.58,r111 and each early branch delayed whole (172 trim cells): power 159.02 mW; sign-off setup +0.137 ns on engine 1's products; maximum rules func -2.251 ns
+r114,111020,slews,0.261,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,r112 and the shared trim (479 cells): power 159.18 mW; sign-off setup +0.279 ns; maximum rules func -2.196 ns; r114b with sg13g2_buf_1 as the trim cell took 2229 cells and was stopped
+r115,111020,slews,0.298,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,r111 and the shared trim (479 cells): power 159.63 mW; sign-off setup +0.308 ns and hold +0.127 ns; maximum rules func -2.048 ns; kept (commit 861fdf1)
+r116,111020,slews,0.292,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,the shared trim alone (437 cells): sign-off setup +0.297 ns; maximum rules func -2.048 ns; power 159.71 mW
+r117,111020,slews,0.254,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,r116 and the first timing ECO by few cells with the second using every step: maximum rules func -2.086 ns; sign-off not run
+r118,111020,signoff,0.308,0.00,0.127,n/a,0,2467217,2614.08 x 1742.58,make signoff --record from a clean checkout of 861fdf1 with HOME unset on 11 threads: r115's layout byte for byte (DEF caa37381c389); every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules in 130 min; power 159.63 mW (1.6% over release 1.3's; open)
+r120,111020,slews,0.298,0.00,0.127,n/a,0,2467217,2614.08 x 1742.58,.ci/run from a clean checkout of 861fdf1 with HOME unset beside r118's sign-off: passed in 39 min 18 s; r115's layout byte for byte

@@ -4,19 +4,19 @@ dowitcher,bench_tap_error_cell0_field1,0.0294
 dowitcher,bench_tap_error_cell0_field2,0.0244
 dowitcher,bench_tap_error_cell1_field1,0.0313
 dowitcher,bench_tap_error_cell1_field2,0.0369
-dowitcher,cell_area_um2,2.47067e+06
+dowitcher,cell_area_um2,2.46722e+06
 dowitcher,core_area_um2,4.54035e+06
 dowitcher,die_area_um2,4.55524e+06
 dowitcher,excepted_endpoints,6457
 dowitcher,exceptions,10
-dowitcher,hold_slack_ns,0.127853
+dowitcher,hold_slack_ns,0.126662
 dowitcher,max_delays_ns,42.1035
 dowitcher,period_ns,6.1035
-dowitcher,power_mw,161.003
-dowitcher,setup_slack_ns,0.328019
+dowitcher,power_mw,159.631
+dowitcher,setup_slack_ns,0.3078
 dowitcher,synth_cells,111020
 dowitcher,timed_endpoints,109456
-dowitcher,wire_length_um,7.68543e+06
+dowitcher,wire_length_um,7.64757e+06
 dowitcher_eco,bench_slot_cycles,95317
 dowitcher_eco,bench_tap_error_cell0_field1,0.0294
 dowitcher_eco,bench_tap_error_cell0_field2,0.0244
