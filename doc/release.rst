@@ -54,52 +54,54 @@ Runs r102 to r106 were the layout trials in the working tree, and run r105
 the first release run, which stopped at the memory clock lead on the
 maximum rules (runs/r102_release_1_5_layout.rst). That layout gave 161.0 mW
 on the workload (run r107). Runs r110 to r117 found where the power went and
-tried five changes to the flow (runs/r110_release_1_5_power.rst); run r115's
+tried six changes to the flow (runs/r110_release_1_5_power.rst); run r115's
 is kept. Run r118, ``make signoff RUN=r118 SIGNOFF_FLAGS=--record`` from a
 clean checkout of commit ``861fdf1`` with ``HOME`` unset, rebuilt run r115's
 layout byte for byte (DEF ``caa37381c389``), passed every project check and
-gave @@R118@@. @@R119@@ Run r120, ``.ci/run`` from a clean checkout of
-``861fdf1``, @@R120@@.
+gave SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 130 minutes.
+``--release`` was not run. Run r120, ``.ci/run`` from a clean checkout of ``861fdf1`` with
+``HOME`` unset, passed in 39 min 18 s beside run r118's sign-off, with the
+layout byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4 (r94, r95)
-     - release 1.5 (r106, r107)
+     - release 1.5 (r115, r118)
    * - sign-off
      - 29 passed, ``rtl`` failed as a tool fault (r95 ``--record``)
-     - SIGNOFF PASS, 29 passed (r107 ``--record``)
+     - SIGNOFF PASS, 29 passed (r118 ``--record``)
    * - setup slack at slow, hold slack at fast (sign-off)
      - +0.364 ns, +0.137 ns
-     - +0.328 ns, +0.128 ns
+     - +0.308 ns, +0.127 ns
    * - setup at slow on the maximum rules (func, shift), hold at fast on the least
      - -2.193 ns, +0.212 ns, +0.124 ns
-     - -2.122 ns, +0.119 ns, +0.100 ns
+     - -2.048 ns, +0.020 ns, +0.108 ns
    * - pins over 0.6 ns at slow on the maximum rules
      - 0
      - 0
    * - latest register, skew at slow, sign-off's parasitics
      - 1.995 ns, 0.277 ns
-     - 2.022 ns, 0.263 ns
+     - 2.025 ns, 0.265 ns
    * - latest register, skew, SRAM lead, clock slew at slow, maximum rules
      - 2.588 ns, 0.445 ns, 0.815 to 0.867 ns, 0.237 ns
-     - 2.562 ns, 0.416 ns, 0.754 to 0.831 ns, 0.236 ns
+     - 2.594 ns, 0.452 ns, 0.789 to 0.845 ns, 0.238 ns
    * - power on the workload, clock trees
      - 157.4 mW (+0.16%), 27.0 mW
-     - 161.0 mW (+2.5%, open), 27.9 mW
+     - 159.6 mW (+1.6%, open), 27.0 mW
    * - static drop, worst rail
      - 0.051%
-     - 0.067%
+     - 0.065%
    * - cell area
      - 2,429,810 um2
-     - 2,470,670 um2
+     - 2,467,217 um2
    * - two abutted copies: least setup at slow, least hold at fast
      - 1.980 ns, 0.486 ns
-     - 1.946 ns, 0.487 ns
+     - 2.186 ns, 0.476 ns
    * - models against the routed block
      - within 0.74%
-     - within 0.34%
+     - within 0.23%
    * - mutants caught, all and control
      - 29 of 30, 16 of 20
      - 29 of 30, 16 of 20
@@ -108,16 +110,21 @@ gave @@R118@@. @@R119@@ Run r120, ``.ci/run`` from a clean checkout of
      - 95,317
    * - CI from a clean checkout
      - 21 min 46 s (r96), 21 min 32 s (r101)
-     - 24 min 22 s (r109), 30 min 11 s beside a sign-off run (r108)
+     - 39 min 18 s beside a sign-off run (r120); not timed alone
 
 Open
 ~~~~
 
-- Power on the workload, 161.0 mW, 2.5% over release 1.3's 157.1 mW where
-  release 1.4's aim was 1% (``power_release_aim``). The fresh layout has
-  1.9% more cell area and 2.9% more wire; the cause was not analysed further.
-- Setup at slow on the kit's maximum rules in ``func``, -2.122 ns
-  (``slack_rules_setup_func``), on the RLS engines' arithmetic as before.
+- Power on the workload, 159.6 mW, 1.6% over release 1.3's 157.1 mW where
+  release 1.4's aim was 1% (``power_release_aim``). The first timing ECO's
+  buffering step and the slew repair buffers on switching nets hold it
+  there; the trials without that step missed the setup aim or the maximum
+  rules' row (runs/r110_release_1_5_power.rst).
+- Setup at slow on the kit's maximum rules in ``func``, -2.048 ns
+  (``slack_rules_setup_func``), on the midamble estimator's unload path,
+  with the RLS engines' arithmetic next at -1.833 ns.
+- Skew at slow on the kit's maximum rules, 0.452 ns: within the 0.6 ns
+  limit, 2 ps over the specification's release aim of 0.45 ns.
 - The bench run that drives eP to a limit of its range
   (``bench_exponent_limit``): no port stimulus takes eP outside -17 to -9.
 

@@ -187,8 +187,8 @@ check's bars allow for. The check then catches 29 of the 30 mutants drawn over
 all modules (at least 26 needed) and 16 of the 20 in control logic (at least
 14 needed). The table numbers the mutants as release 1.3's draw did. Release
 1.5's RTL draws the same five survivors as 24, 91, 92, 96 and 109, with the
-same catch counts (run r107); the hashed reruns below were made on release
-1.3's RTL and not repeated.
+same catch counts (runs r107 and r118); the hashed reruns below were made on
+release 1.3's RTL and not repeated.
 
 .. list-table::
    :header-rows: 1

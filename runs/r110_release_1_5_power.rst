@@ -1,4 +1,4 @@
-Runs r110 to r117: power of release 1.5's layout
+Runs r110 to r120: power of release 1.5's layout
 ================================================
 
 Release 1.5's first layout (run r107) gave 161.0 mW on the workload, 2.5%
@@ -197,3 +197,27 @@ It is still 0.93 mW, 1.6%, over release 1.3's figure. The buffering step
 and the slew buffers on switching nets are what limit it. In these trials,
 every layout that went without the buffering step missed the setup aim or
 the maximum rules' row.
+
+Sign-off of the kept layout (runs r118 to r120)
+-----------------------------------------------
+
+Run r118, ``make signoff RUN=r118 SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``861fdf1`` with ``HOME`` unset, on cores 4 to 14 (11 threads),
+took 130 minutes (22:15 to 00:25). It rebuilt run r115's layout byte for
+byte (DEF ``caa37381c389``), passed every project check and ended::
+
+    PASS  drc          3 of 3 items passed, 6363 s
+    SIGNOFF PASS dowitcher: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=2.4672e+06 wire_length_um=7.6476e+06 power_mw=159.63 setup_slack_ns=0.3078 hold_slack_ns=0.12666
+
+It wrote runs/signoff.csv, committed as ``e5042cc``. Its power check splits
+the 159.63 mW into 27.00 mW of clock trees, 85.75 mW of sequential cells,
+33.71 mW of other logic and 13.17 mW of SRAMs; the static drop is 0.065%.
+The project's checks on the maximum rules read 0.452 ns of skew (release 1.5's
+first layout: 0.416 ns), within the 0.6 ns limit and 2 ps over the
+specification's release aim of 0.45 ns, and +0.020 ns of setup in
+``shift``.
+
+Run r120, ``.ci/run`` from a clean checkout of ``861fdf1`` with ``HOME``
+unset, passed in 39 min 18 s while run r118's sign-off ran beside it, with
+the layout byte for byte.

@@ -8,35 +8,36 @@ them with one RLS engine per cell. Tap records leave on a 64-bit AXI4-Stream,
 merged with those of the copy below, and carry each engine's matrix exponent.
 The block tracks two cells with six SRAMs. Release 1.5 mends the carrier
 label of a slot whose carrier changes just after its hand-over and a ring
-reset that could repeat a register write, and is laid out afresh.
+reset that could repeat a register write, and is laid out afresh, with its
+clock tree's leaf trim shared on branches for power.
 
 ![Cell density of the routed block](doc/layout.png)
 
-Cell density of release 1.5's routed block (run r106, which r107 rebuilt
+Cell density of release 1.5's routed block (run r115, which r118 rebuilt
 byte for byte), without wires or fill; doc/clock.png shows the clock wiring.
 
 ## Targets and measured results
 
-Release 1.5's layout (DEF 776f1a7ce8c1, commit 08b60b5, run r107 from a
+Release 1.5's layout (DEF caa37381c389, commit 861fdf1, run r118 from a
 clean checkout).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with the kit's extra DRC rules (`--record`; `--release` not run) | r107 |
-| setup at slow, hold at fast, func and shift | 163.84 MHz; release aims at least +0.30 ns and +0.05 ns | +0.328 ns, +0.128 ns; 39 of 39 slack items | r107 |
-| throughput | at most 110,592 cycles a slot | 95,317 (bench_slot_cycles) | r107 |
-| data transition | 0.6 ns at every corner, and on the kit's maximum rules | electrical 19 of 19; 0 pins over on the maximum rules (check-slack-rules) | r107 |
-| maximum and least rules (release aims) | setup at least 0, hold at least +0.05 ns | func -2.122 ns (open), shift +0.119 ns, hold +0.100 ns | r107 |
-| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.022, 0.263 ns (check-clocks); 2.562, 0.416 ns on the maximum rules | r107 |
-| clock transition, SRAM lead | 0.25 ns; 0.6 to 0.9 ns | 0.198 ns, 0.641 to 0.689 ns; 0.236 ns, 0.754 to 0.831 ns on the maximum rules | r107 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with the kit's extra DRC rules (`--record`); `--release` not run | r118 |
+| setup at slow, hold at fast, func and shift | 163.84 MHz; release aims at least +0.30 ns and +0.05 ns | +0.308 ns, +0.127 ns; 39 of 39 slack items | r118 |
+| throughput | at most 110,592 cycles a slot | 95,317 (bench_slot_cycles) | r118 |
+| data transition | 0.6 ns at every corner, and on the kit's maximum rules | electrical 19 of 19; 0 pins over on the maximum rules (check-slack-rules) | r118 |
+| maximum and least rules (release aims) | setup at least 0, hold at least +0.05 ns | func -2.048 ns (open), shift +0.020 ns, hold +0.108 ns | r118 |
+| clock insertion delay, skew | 2.7 ns, 0.6 ns; release aims 2.5 ns, and skew 0.3 ns (0.45 ns on the maximum rules) | 2.025, 0.265 ns (check-clocks); 2.594, 0.452 ns on the maximum rules (2 ps over that aim) | r118 |
+| clock transition, SRAM lead | 0.25 ns; 0.6 to 0.9 ns | 0.198 ns, 0.650 to 0.691 ns; 0.238 ns, 0.789 to 0.845 ns on the maximum rules | r118 |
 | ring reset and carrier mends | no write from a ring reset alone; a slot's records carry its page's carrier | check-ring-crossing 102 of 102 points; bench carrier sweep 33 of 33 points | r107, r109 |
-| equivalence | proved | equiv 6 of 6; make equiv proves the netlist against the RTL | r107 |
-| function | coverage 90%; mutants 26 of 30, 14 of 20 | bench 16 of 16; coverage 99.7% of lines; mutants 29 of 30, 16 of 20 | r107 |
-| power on the workload | within 1% of release 1.3's 157.1 mW | 161.0 mW, 2.5% over (open, power_release_aim) | r107 |
-| IR drop, DRC, LVS | 3%; no marker | 0.067%; DRC and LVS pass | r107 |
-| models, abutment | within 5%; least hold at fast 0.3 ns | within 0.34%; least hold 0.487 ns | r107 |
-| outline, stack, floorplan, scan, four states | pass | pass | r107 |
-| CI | green, under 30 minutes | `.ci/run` from a clean checkout of 6569327 in 24 min 22 s, HOME unset (30 min 11 s in r108, beside a sign-off run) | r109 |
+| equivalence | proved | equiv 6 of 6; make equiv proves the netlist against the RTL | r118 |
+| function | coverage 90%; mutants 26 of 30, 14 of 20 | bench 16 of 16; coverage 99.7% of lines; mutants 29 of 30, 16 of 20 | r118 |
+| power on the workload | within 1% of release 1.3's 157.1 mW | 159.63 mW, 1.6% over (open, power_release_aim); clock trees 27.0 mW | r118 |
+| IR drop, DRC, LVS | 3%; no marker | 0.065%; DRC and LVS pass | r118 |
+| models, abutment | within 5%; least hold at fast 0.3 ns | within 0.23%; least hold 0.476 ns | r118 |
+| outline, stack, floorplan, scan, four states | pass | pass | r118 |
+| CI | green, under 30 minutes | `.ci/run` from a clean checkout of 861fdf1 passed in 39 min 18 s beside a sign-off run, HOME unset (r120); not timed alone since 6569327's 24 min 22 s (r109) | r120, r109 |
 
 Each release's figures and history are in doc/release.rst.
 
@@ -62,12 +63,15 @@ ddd2d92, which also builds release 1.3's layout.
 
 Closed: both mends of release 1.5 with their tests (the carrier sweep in the
 bench, make check-ring-crossing), the nine points of the interface guide and
-specification, and the sign-off of the fresh layout, SIGNOFF PASS from a
-clean checkout (r107), which release 1.4 could not reach.
+specification, and the sign-off of the layout, SIGNOFF PASS from a clean
+checkout (r118).
 
-Open, in signoff/pending: power on the workload, 2.5% over release 1.3's
-where release 1.4's aim was 1%; setup at slow on the kit's maximum rules in
-func, which needs a pipeline stage in the engines; and the bench run that
-drives eP to a limit, which no port stimulus reaches. The layout trials'
-sign-off setup spread from +0.230 to +0.391 ns (runs r102 to r106). Weaknesses are listed in the
+Open, in signoff/pending: power on the workload, 1.6% over release 1.3's
+where release 1.4's aim was 1% (161.0 mW on release 1.5's first layout; the
+cause and the trials are in runs/r110_release_1_5_power.rst); setup at slow
+on the kit's maximum rules in func, which needs pipeline stages; and the
+bench run that drives eP to a limit, which no port stimulus reaches. Skew on
+the kit's maximum rules is 2 ps over the specification's release aim of
+0.45 ns, within the 0.6 ns limit. The layouts' sign-off setup spread from
++0.137 to +0.391 ns (runs r102 to r116). Weaknesses are listed in the
 integration notes.
