@@ -304,7 +304,8 @@ The weaknesses below stand in release 1.5. Each figure names its run.
   release 1.5's first layout read 0.416 ns (run r107). The shared leaf trim
   leaves the tree's spread on the flow's values as before (0.229 ns against
   0.242 ns after the tree, runs r115 and r106), but the routed tree reads
-  wider on the maximum rules.
+  wider on the maximum rules. The miss is listed in ``signoff/pending`` as
+  ``clocks_max_skew_aim``.
 - The SRAMs lead by 0.650 to 0.691 ns on the sign-off's parasitics (run
   r118), near the bottom of the 0.6 to 0.9 ns window, because on the
   maximum rules the same SRAMs lead by 0.789 to 0.845 ns: the engine groups

@@ -124,7 +124,8 @@ Open
   (``slack_rules_setup_func``), on the midamble estimator's unload path,
   with the RLS engines' arithmetic next at -1.833 ns.
 - Skew at slow on the kit's maximum rules, 0.452 ns: within the 0.6 ns
-  limit, 2 ps over the specification's release aim of 0.45 ns.
+  limit, 2 ps over the specification's release aim of 0.45 ns
+  (``clocks_max_skew_aim``).
 - The bench run that drives eP to a limit of its range
   (``bench_exponent_limit``): no port stimulus takes eP outside -17 to -9.
 

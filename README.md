@@ -28,7 +28,7 @@ clean checkout).
 | throughput | at most 110,592 cycles a slot | 95,317 (bench_slot_cycles) | r118 |
 | data transition | 0.6 ns at every corner, and on the kit's maximum rules | electrical 19 of 19; 0 pins over on the maximum rules (check-slack-rules) | r118 |
 | maximum and least rules (release aims) | setup at least 0, hold at least +0.05 ns | func -2.048 ns (open), shift +0.020 ns, hold +0.108 ns | r118 |
-| clock insertion delay, skew | 2.7 ns, 0.6 ns; release aims 2.5 ns, and skew 0.3 ns (0.45 ns on the maximum rules) | 2.025, 0.265 ns (check-clocks); 2.594, 0.452 ns on the maximum rules (2 ps over that aim) | r118 |
+| clock insertion delay, skew | 2.7 ns, 0.6 ns; release aims 2.5 ns, and skew 0.3 ns (0.45 ns on the maximum rules) | 2.025, 0.265 ns (check-clocks); 2.594, 0.452 ns on the maximum rules (2 ps over that aim; open, clocks_max_skew_aim) | r118 |
 | clock transition, SRAM lead | 0.25 ns; 0.6 to 0.9 ns | 0.198 ns, 0.650 to 0.691 ns; 0.238 ns, 0.789 to 0.845 ns on the maximum rules | r118 |
 | ring reset and carrier mends | no write from a ring reset alone; a slot's records carry its page's carrier | check-ring-crossing 102 of 102 points; bench carrier sweep 33 of 33 points | r107, r109 |
 | equivalence | proved | equiv 6 of 6; make equiv proves the netlist against the RTL | r118 |
@@ -70,8 +70,8 @@ Open, in signoff/pending: power on the workload, 1.6% over release 1.3's
 where release 1.4's aim was 1% (161.0 mW on release 1.5's first layout; the
 cause and the trials are in runs/r110_release_1_5_power.rst); setup at slow
 on the kit's maximum rules in func, which needs pipeline stages; and the
-bench run that drives eP to a limit, which no port stimulus reaches. Skew on
-the kit's maximum rules is 2 ps over the specification's release aim of
-0.45 ns, within the 0.6 ns limit. The layouts' sign-off setup spread from
+bench run that drives eP to a limit, which no port stimulus reaches; and skew
+on the kit's maximum rules, 2 ps over the specification's release aim of
+0.45 ns and within the 0.6 ns limit. The layouts' sign-off setup spread from
 +0.137 to +0.391 ns (runs r102 to r116). Weaknesses are listed in the
 integration notes.
