@@ -59,7 +59,13 @@ is kept. Run r118, ``make signoff RUN=r118 SIGNOFF_FLAGS=--record`` from a
 clean checkout of commit ``861fdf1`` with ``HOME`` unset, rebuilt run r115's
 layout byte for byte (DEF ``caa37381c389``), passed every project check and
 gave SIGNOFF PASS, 29 passed with the kit's extra DRC rules, in 130 minutes.
-``--release`` was not run. Run r120, ``.ci/run`` from a clean checkout of ``861fdf1`` with
+Run r119, ``signoff run signoff/dowitcher.toml --release`` in a clean
+checkout of ``e5042cc`` (which adds run r118's runs/signoff.csv), after
+``make final views``, the project's checks and ``make handoff RUN=r119``
+there, rebuilt the layout byte for byte and gave SIGNOFF PASS, 30 passed,
+its record within 2% of run r118's; at this size the release run leaves the
+kit's extra DRC rules out (590 rules, against 862 in run r118). Run r120,
+``.ci/run`` from a clean checkout of ``861fdf1`` with
 ``HOME`` unset, passed in 39 min 18 s beside run r118's sign-off, with the
 layout byte for byte.
 
@@ -71,7 +77,7 @@ layout byte for byte.
      - release 1.5 (r115, r118)
    * - sign-off
      - 29 passed, ``rtl`` failed as a tool fault (r95 ``--record``)
-     - SIGNOFF PASS, 29 passed (r118 ``--record``)
+     - SIGNOFF PASS, 29 passed (r118 ``--record``), 30 passed (r119 ``--release``)
    * - setup slack at slow, hold slack at fast (sign-off)
      - +0.364 ns, +0.137 ns
      - +0.308 ns, +0.127 ns

@@ -210,13 +210,26 @@ byte (DEF ``caa37381c389``), passed every project check and ended::
     SIGNOFF PASS dowitcher: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     figures: ... cell_area_um2=2.4672e+06 wire_length_um=7.6476e+06 power_mw=159.63 setup_slack_ns=0.3078 hold_slack_ns=0.12666
 
-It wrote runs/signoff.csv, committed as ``e5042cc``. Its power check splits
+Its DRC ran the kit's deck with the extra rules (862 rules). It wrote
+runs/signoff.csv, committed as ``e5042cc``. Its power check splits
 the 159.63 mW into 27.00 mW of clock trees, 85.75 mW of sequential cells,
 33.71 mW of other logic and 13.17 mW of SRAMs; the static drop is 0.065%.
 The project's checks on the maximum rules read 0.452 ns of skew (release 1.5's
 first layout: 0.416 ns), within the 0.6 ns limit and 2 ps over the
 specification's release aim of 0.45 ns, and +0.020 ns of setup in
 ``shift``.
+
+Run r119 is the release run, in a clean checkout of ``e5042cc`` on 14
+threads with ``HOME`` unset: ``make final views`` and the project's checks
+on cores 0 to 3 (23:30 to 00:11, beside run r118; every check passed), then
+``make handoff RUN=r119``, which rebuilt the layout on 14 threads byte for
+byte (DEF ``caa37381c389``), and ``signoff run signoff/dowitcher.toml
+--release -j 14`` (00:39 to 01:13). It ended::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  drc          3 of 3 items passed, 1831 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dowitcher: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Run r120, ``.ci/run`` from a clean checkout of ``861fdf1`` with ``HOME``
 unset, passed in 39 min 18 s while run r118's sign-off ran beside it, with

@@ -117,4 +117,5 @@ r115,111020,slews,0.298,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,r111 and the shar
 r116,111020,slews,0.292,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,the shared trim alone (437 cells): sign-off setup +0.297 ns; maximum rules func -2.048 ns; power 159.71 mW
 r117,111020,slews,0.254,0.00,0.127,n/a,0,n/a,2614.08 x 1742.58,r116 and the first timing ECO by few cells with the second using every step: maximum rules func -2.086 ns; sign-off not run
 r118,111020,signoff,0.308,0.00,0.127,n/a,0,2467217,2614.08 x 1742.58,make signoff --record from a clean checkout of 861fdf1 with HOME unset on 11 threads: r115's layout byte for byte (DEF caa37381c389); every project check passed; SIGNOFF PASS (29 passed) with the extra DRC rules in 130 min; power 159.63 mW (1.6% over release 1.3's; open)
+r119,111020,signoff,0.308,0.00,0.127,n/a,0,2467217,2614.08 x 1742.58,signoff --release in a clean checkout of e5042cc after make final views and the project's checks and make handoff RUN=r119 there with HOME unset: layout byte for byte (DEF caa37381c389); SIGNOFF PASS (30 passed; record within 2% of r118); the kit's extra DRC rules left out at this size (590 rules)
 r120,111020,slews,0.298,0.00,0.127,n/a,0,2467217,2614.08 x 1742.58,.ci/run from a clean checkout of 861fdf1 with HOME unset beside r118's sign-off: passed in 39 min 18 s; r115's layout byte for byte

@@ -23,7 +23,7 @@ clean checkout).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with the kit's extra DRC rules (`--record`); `--release` not run | r118 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed with the kit's extra DRC rules (`--record`, r118); SIGNOFF PASS, 30 passed with `--release`, whose DRC left out the extra rules at this size (r119) | r118, r119 |
 | setup at slow, hold at fast, func and shift | 163.84 MHz; release aims at least +0.30 ns and +0.05 ns | +0.308 ns, +0.127 ns; 39 of 39 slack items | r118 |
 | throughput | at most 110,592 cycles a slot | 95,317 (bench_slot_cycles) | r118 |
 | data transition | 0.6 ns at every corner, and on the kit's maximum rules | electrical 19 of 19; 0 pins over on the maximum rules (check-slack-rules) | r118 |
@@ -63,8 +63,8 @@ ddd2d92, which also builds release 1.3's layout.
 
 Closed: both mends of release 1.5 with their tests (the carrier sweep in the
 bench, make check-ring-crossing), the nine points of the interface guide and
-specification, and the sign-off of the layout, SIGNOFF PASS from a clean
-checkout (r118).
+specification, and the sign-off of the layout, SIGNOFF PASS from clean
+checkouts with `--record` (r118) and `--release` (r119).
 
 Open, in signoff/pending: power on the workload, 1.6% over release 1.3's
 where release 1.4's aim was 1% (161.0 mW on release 1.5's first layout; the
