@@ -221,7 +221,7 @@ specification's release aim of 0.45 ns, and +0.020 ns of setup in
 
 Run r119 is the release run, in a clean checkout of ``e5042cc`` on 14
 threads with ``HOME`` unset: ``make final views`` and the project's checks
-on cores 0 to 3 (23:30 to 00:11, beside run r118; every check passed), then
+on cores 0 to 3 (23:30 to 00:05, beside run r118; every check passed), then
 ``make handoff RUN=r119``, which rebuilt the layout on 14 threads byte for
 byte (DEF ``caa37381c389``), and ``signoff run signoff/dowitcher.toml
 --release -j 14`` (00:39 to 01:13). It ended::
