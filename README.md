@@ -69,8 +69,8 @@ checkouts with `--record` (r118) and `--release` (r119).
 Open, in signoff/pending: power on the workload, 1.6% over release 1.3's
 where release 1.4's aim was 1% (161.0 mW on release 1.5's first layout; the
 cause and the trials are in runs/r110_release_1_5_power.rst); setup at slow
-on the kit's maximum rules in func, which needs pipeline stages; and the
-bench run that drives eP to a limit, which no port stimulus reaches; and skew
+on the kit's maximum rules in func, which needs pipeline stages; the bench
+run that drives eP to a limit, which no port stimulus reaches; and skew
 on the kit's maximum rules, 2 ps over the specification's release aim of
 0.45 ns and within the 0.6 ns limit. The layouts' sign-off setup spread from
 +0.137 to +0.391 ns (runs r102 to r116). Weaknesses are listed in the
